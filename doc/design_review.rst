@@ -1,0 +1,168 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Faults found in the plan and their fixes
+.. ----------------------------------------------------------------------------
+
+=========================
+Tondela-FSE plan review
+=========================
+
+1. Findings
+===========
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. A second reading of the plan against the
+requirements added cases S1 to S3. Each finding that held is listed in the
+next table with its failing case, its severity, the fix now in the
+specification and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A flush sweep of flow X issued one slot after a record of X reads the
+       word before the record's write lands, drains it without that record,
+       and its cleared write then overwrites the record's word. A sweep hit
+       followed by a record of X lets the record read the old word, and the
+       old counts are exported twice.
+     - serious
+     - Every operation, record or sweep, compares and forwards. The word an
+       operation passes on is the word it would write. A write is skipped
+       only when the next operation of the bank is a record of the same flow
+       (specification, section 4.4).
+     - bank pipeline model; bench runs flush_traffic, model_cases; slice
+       bench run pipeline
+   * - R2
+     - ``now`` taken from the latest record stops when traffic stops, so idle
+       flows never age and the next gap after 3 s counts as negative. After a
+       reset a first timestamp of 0xC000_0000 against a reset value of 0
+       times out every flow.
+     - serious
+     - ``now`` advances every cycle, is loaded from the first record and
+       pulled forward by newer ones; no timeout before it is loaded; timeout
+       plus one pass below 2^30 ns; the gap after a long idle is specified
+       (specification, sections 2.4, 3.2, 3.3).
+     - bench run time_base
+   * - R3
+     - One FIFO head per port with 2-entry per-slice queues reaches only
+       3.78 records a cycle at random saturation, and a stalled slice stops
+       the others within about 16 records.
+     - serious
+     - Each port's 8 entries are shared by four per-slice queues written on
+       arrival. The claim of isolation between slices is withdrawn. The 4.0
+       goal is measured with flows rotating over slices and banks.
+     - bench runs workload (FIGURE records_per_cycle) and random_rate
+   * - R4
+     - A read acknowledged in the core just before ``rst_n`` still raises
+       ``cfg_ack`` through the synchronizer while the core is in reset, and
+       the master takes cleared data. ``cfg_rst_n`` alone changes address and
+       write data while the core still sees the request.
+     - serious
+     - ``rst_n`` is synchronized into ``cfg_clk`` and holds ``cfg_ack`` low;
+       address, write flag and write data sit in holding registers that no
+       reset clears; minimum reset lengths are specified (specification,
+       sections 3.5 and 5).
+     - handshake model; bench runs resets and reset_cfg_cycles
+   * - R5
+     - With one source point for each 50 um bump the top's static drop scales
+       to 4 to 6% against its 2.2% share.
+     - serious
+     - 16 um bump pads with source points on the M9 straps under them, a
+       dense M8 and M9 mesh, M7 straps over the slices, SRAM clocks gated by
+       chip enable; the drop is analysed at the floorplan.
+     - IR analysis at the top's floorplan (runs record); sign-off ir at both
+       levels
+   * - R6
+     - With both SRAM rows at the north edge the three logic strips beside
+       the SRAM pins must hold about 75% of the logic locally.
+     - serious
+     - One SRAM row on the north edge and one on the south, a band between
+       them onto which all six strips open, the wide logic in the band, the
+       pins in the strip mouths.
+     - floorplan check (utilization of strips and band); placed congestion in
+       runs record
+   * - R7
+     - At ``BANKS`` = 2 a slice has one issue slot a cycle, so a waiting sweep
+       takes a record slot and the workload falls below 4.0.
+     - serious
+     - ``BANKS`` = 4, lowered only if a slice would exceed the cells that one
+       sign-off level holds.
+     - trial synthesis record in runs/
+   * - R8
+     - Eight credits against an eight-register record loop leave no margin;
+       one more register gives 8/9 of a record a cycle.
+     - minor
+     - 12-entry slice input FIFO and 12 credits; the loop's registers are
+       listed (specification, section 3.1).
+     - bench run workload
+   * - R9
+     - A 2-vector drain buffer with a 10-cycle credit loop lets one slice
+       drain at only 0.2 vectors a cycle against the export's 0.33.
+     - minor
+     - A credit for each beat and a 12-beat buffer per slice link.
+     - bench run drain_one_slice (FIGURE export_vectors_per_cycle)
+   * - R10
+     - The stage table both loaded the SRAM address and sampled it at one
+       edge, and read that way a read and a write met every slot.
+     - minor
+     - One port register per bank, reads at e-1, writes at e+4, write data
+       from W.
+     - RTL assertion that no SRAM port register takes a read and a write in
+       one cycle; bank pipeline model
+   * - R11
+     - About 14,000 top flops do not fit six chains of 1,500.
+     - minor
+     - 11 chains on ``clk`` and 1 on ``cfg_clk`` at the top.
+     - scan shift simulation through every chain
+   * - R12
+     - Nine-bit histogram bins saturate in under a microsecond on one 400G
+       flow.
+     - minor
+     - All eight bins of a histogram are halved when one saturates; counts
+       saturate and set a flag in the vector.
+     - bench run long_flow
+   * - R13
+     - The SRAM clock offset of about 50 ps at SS shrinks to about 28 ps at
+       FF and leaves a few picoseconds of hold at the SRAM inputs.
+     - minor
+     - The flow checks SRAM input hold at FF and adds delay where needed.
+     - sign-off hold slack at FF
+   * - R14
+     - East-west crossings over the SRAMs were planned on M5, which is
+       vertical.
+     - minor
+     - M6 east to west and M5 north to south.
+     - congestion map at global route
+   * - S1
+     - ``now`` can only gain on the records. A core clock 20 ppm fast puts
+       ``now`` 100 ms ahead of the newest record after 5,000 s, and every
+       sweep then drains flows that had a record microseconds before. A
+       rounded-up NS_PER_CYCLE does the same.
+     - serious
+     - NS_PER_CYCLE is set below the true ratio by more than the clock error
+       and rounding, 100 ppm at reset, so ``now`` runs slow and the records
+       pull it forward (specification, section 3.2).
+     - bench run time_base (preloaded lead and lag)
+   * - S2
+     - A core reset while the lookup block holds unused credits adds them to
+       the 8 issued after initialisation, and the buffer overflows at the
+       next slice stall. A DMA block that took one beat before the reset sees
+       four beats before the next ``axis_tlast``.
+     - serious
+     - The interface specifies that both neighbours are reset by ``rst_n``,
+       void their credits and partial vectors, and leave reset before
+       initialisation ends (interface, section 5).
+     - bench run resets (credits voided and reissued, export cut off)
+   * - S3
+     - A record just behind a sweep miss of its flow takes its gap from the
+       sweep's time instead of the word's last timestamp, so the minimum gap
+       and gap histogram are wrong.
+     - serious
+     - The difference is taken against the last timestamp that the operation
+       ahead passes on (specification, section 4.4).
+     - bank pipeline model; bench run model_cases; slice bench run pipeline

@@ -1,0 +1,454 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst  Tondela-FSE specification
+.. ----------------------------------------------------------------------------
+
+==========================
+Tondela-FSE specification
+==========================
+
+1. Design
+=========
+
+Tondela-FSE keeps packet-size and inter-arrival statistics for up to 4,096
+flows of an 8x400GbE monitoring appliance. The upstream flow lookup sends
+eight record streams, one per port. A distributor steers each record by flow
+address to one of four identical slice partitions (``u_slice0`` to
+``u_slice3``). Each slice holds four banks, and each bank keeps 256 flows as
+384-bit words in three 256x128 SRAMs, updated by a read-modify-write
+pipeline. An end-of-flow record, or a timeout sweep from the top, drains a
+flow into a 384-bit feature vector. The top buffers 256 vectors in three more
+SRAMs and sends them to the host DMA block on a 128-bit AXI4-Stream. A
+request/acknowledge register port runs on its own clock.
+
+The block is built in ASAP7 and signed off at 1.35 GHz at the SS corner
+(0.63 V, 100 C), with hold also at FF. The ports, registers and the outcome
+of colliding requests are specified in the Tondela-FSE interface document.
+
+The main figures are given in the next table.
+
+=============================  ==============================================
+Item                           Value
+=============================  ==============================================
+Core clock ``clk``             740.74 ps (1.35 GHz)
+Register-port clock            4.0 ns (250 MHz), asynchronous to ``clk``
+Flows                          4,096 (4 slices x ``BANKS`` = 4 banks x 256)
+Record rate                    4 records a cycle (5.4 G records/s)
+Export rate                    1 vector every 3 cycles (450 M vectors/s)
+SRAMs                          51 ``fakeram_256x128`` (4 x 12 + 3)
+Levels                         ``fse_slice`` (hardened, 4 copies), ``fse_top``
+Modes                          ``func``; ``shift`` (both clocks 10 ns)
+=============================  ==============================================
+
+2. Data formats
+===============
+
+2.1 Record
+----------
+
+A record is 64 bits. The slice is selected by address bits [1:0], the bank by
+[3:2] and the word by [11:4].
+
+========  =========================  ==========================================
+Bits      Field                      Note
+========  =========================  ==========================================
+63:52     flow address               slice [1:0], bank [3:2], word [11:4]
+51:20     timestamp                  ns, modular 32-bit
+19:6      length                     bytes
+5         end of flow                drains the flow after this record
+4:0       reserved                   ignored
+========  =========================  ==========================================
+
+Inside the block a record travels as 57 bits on the slice link
+(``rin_data``): flow address [11:2] in [56:47], timestamp in [46:15],
+length in [14:1] and end of flow in [0].
+
+2.2 Flow word
+-------------
+
+A flow word is 384 bits, held as bits 128k+127:128k in SRAM k of its bank.
+Counters saturate at their all-ones value.
+
+=========  ==================  ====  =====================================
+Bits       Field               Size  Meaning
+=========  ==================  ====  =====================================
+0          valid               1     word holds a flow
+32:1       last timestamp      32    timestamp of the latest record
+64:33      packet count        32    records counted, saturating
+104:65     byte count          40    sum of lengths, saturating
+118:105    minimum size        14    smallest length
+132:119    maximum size        14    largest length
+164:133    minimum gap         32    smallest gap, ns
+196:165    maximum gap         32    largest gap, ns
+268:197    size histogram      72    bin i in bits 197+9i+8:197+9i
+340:269    gap histogram       72    bin i in bits 269+9i+8:269+9i
+352:341    burst count         12    reserved, zero in the base revision
+360:353    current run         8     reserved, zero in the base revision
+368:361    longest run         8     reserved, zero in the base revision
+383:369    spare               15    zero
+=========  ==================  ====  =====================================
+
+2.3 Feature vector
+------------------
+
+A feature vector is 384 bits, sent as three 128-bit beats, beat k holding
+bits 128k+127:128k. ``axis_tlast`` is set on beat 2.
+
+=========  ==================  ====  =====================================
+Bits       Field               Size  Meaning
+=========  ==================  ====  =====================================
+11:0       flow address        12    as in the record
+13:12      drain reason        2     1 end of flow, 2 timeout, 3 flush
+14         saturated           1     packet or byte count saturated
+15         spare               1     zero
+47:16      last timestamp      32    word bits 32:1
+79:48      packet count        32    word bits 64:33
+119:80     byte count          40    word bits 104:65
+133:120    minimum size        14    word bits 118:105
+147:134    maximum size        14    word bits 132:119
+179:148    minimum gap         32    word bits 164:133
+211:180    maximum gap         32    word bits 196:165
+283:212    size histogram      72    word bits 268:197
+355:284    gap histogram       72    word bits 340:269
+383:356    burst fields        28    word bits 368:341, zero in the base
+=========  ==================  ====  =====================================
+
+Drain reason 0 is never sent. A slice does not know its own number, so it
+sends address bits [1:0] as zero and the top's drain merge fills them in.
+
+2.4 Record update
+-----------------
+
+A record of length L and timestamp T updates its flow word as follows. The
+word it starts from is the word that the previous operation of the flow
+passed on (section 5.3).
+
+- Word not valid (a new flow): valid is set, last timestamp T, packet count 1,
+  byte count L, minimum and maximum size L, minimum and maximum gap 0, size
+  histogram bin S(L) = 1 and every other bin 0, gap histogram all 0.
+- Word valid: the gap G is T minus the last timestamp, modulo 2^32. A
+  difference of 2^31 or more counts as negative and G is taken as 0. Last
+  timestamp becomes T, packet count adds 1, byte count adds L, minimum and
+  maximum size take L in. If the packet count was 1, minimum and maximum gap
+  are both set to G; otherwise they take G in. Size bin S(L) and gap bin B(G)
+  each add 1.
+- A histogram bin that is at 511 before it adds 1 halves its whole histogram
+  first: every bin i becomes bin i shifted right by one, and then the bin
+  adds 1. The histogram keeps its shape.
+
+The bins are found from the position P of the highest set bit, with P = 0
+for a value of 0 or 1.
+
+==============  ====================================  =====================
+Histogram       Bin                                   Range of bin 0 and 7
+==============  ====================================  =====================
+size, S(L)      P(L) - 6, limited to 0 to 7           < 128 B; >= 8,192 B
+gap, B(G)       P(G) / 4, rounded down, at most 7     < 16 ns; >= 2^28 ns
+==============  ====================================  =====================
+
+The packet count saturates after 7.2 s of one 400G port at minimum size, and
+the byte count after 22 s at 50 GB/s. A vector's saturated bit is set when
+its packet count or byte count is all ones.
+
+With sweeps disabled, a flow that is idle for 2^31 ns (2.1 s) or more gets a
+gap of 0 on its next record, because the difference counts as negative.
+
+3. Top level
+============
+
+3.1 Record input and distributor
+--------------------------------
+
+Each stream's ``rec_valid`` and ``rec_data`` are registered in the first flop
+after the pin. Each port has an 8-entry record buffer, for which the upstream
+block owns 8 credits. On arrival a record is written into a free entry and
+its entry number is linked onto one of four per-slice queues that share the
+buffer, so a record never waits behind one bound for another slice. A credit
+returns as a one-cycle pulse on ``rec_credit`` when a record leaves the
+buffer for its slice. A record on a port whose enable bit in CONTROL is clear
+is dropped at the input register, its credit is returned at once, and
+DROP_COUNT counts it.
+
+Each slice has an 8-to-1 round-robin arbiter over the eight ports' queues for
+it, which sends at most one record a cycle while it holds a link credit. The
+chosen record crosses to the slice over a valid/credit link. The slice's
+input FIFO has 12 entries and the top holds 12 credits for it. The loop has
+the registers listed in the next table, so one more register costs no
+throughput.
+
+================================================  ==========
+Register on the record-credit loop                Count
+================================================  ==========
+arbiter output register (top)                     1
+link register midway along the spine (top)        1
+slice input register                              1
+input FIFO read to credit register (slice)        1
+slice credit output register                      1
+credit link register midway (top)                 1
+top credit input register                         1
+credit counter (top)                              1
+Total                                             8
+================================================  ==========
+
+A slice that stops for long fills every port's buffer with its records and
+stops the other slices through the credits. The block has no isolation
+between slices.
+
+3.2 Time base
+-------------
+
+The top keeps ``now``, a 32-bit nanosecond time with 24 fraction bits. It is
+loaded from the timestamp of the first record accepted after reset (the
+lowest port number wins in a cycle with several), and STATUS.NOW_LOADED is
+then set. After that, ``now`` adds NS_PER_CYCLE every ``clk`` cycle and is
+pulled forward to any accepted record timestamp that is ahead of it in
+modular order (a difference from 1 to 2^31 - 1); a pull sets the fraction to
+zero and lands at most 4 cycles after the record is accepted. ``now`` never
+moves back.
+
+Because a record can only pull ``now`` forward, a ``now`` that runs fast
+against the timestamp clock gains on the records without limit, and every
+sweep would then find flows older than they are. NS_PER_CYCLE is therefore
+set below the true ratio of nanoseconds per cycle by more than the worst
+frequency error of the two clocks and its own rounding, so that ``now`` runs
+slow and the records keep pulling it forward. Its reset value is 0x00BD9C54,
+0.740667 ns a cycle, 100 ppm below 20/27 ns. With traffic stopped, ``now``
+then falls behind the timestamp clock by 100 ppm, so a flow times out up to
+0.01% late.
+
+3.3 Sweep unit
+--------------
+
+Once ``now`` is loaded and CONTROL.SWEEP_ENABLE is set, the sweep unit sends
+each slice one timeout request every SWEEP_INTERVAL cycles, walking the
+slice's 1,024 flow addresses in order with the current ``now``. A request
+waits while the top holds no sweep credit of that slice (8 credits). A write
+of 1 to CONTROL.FLUSH starts one flush pass: each slice gets one request with
+``swp_flush`` set for each of its 1,024 addresses, as fast as credits allow,
+starting from address 0. Timeout requests pause during the pass, and
+CONTROL.FLUSH reads 1 until the last request of the pass has been sent. A
+write of 1 during a pass has no effect. A flush pass needs no loaded ``now``.
+
+The timeout plus one sweep pass (SWEEP_INTERVAL x 1,024 cycles) must stay
+below 2^30 ns, so that no age or gap of a flow that is swept can alias.
+TIMEOUT_NS holds 30 bits and software keeps to this rule. At the reset values
+(100 ms, 1,024 cycles) a pass takes 777 us.
+
+3.4 Drain merge, vector buffer and export
+-----------------------------------------
+
+Each slice's drain link carries a credit for each beat and ends in a 12-beat
+buffer at the top, at least the link's round trip, so one slice alone can
+fill the export. A round-robin merge takes whole vectors from the four drain
+buffers into a 384-bit staging register and writes each vector in one cycle
+into the vector buffer: 256 entries in three ``fakeram_256x128``, beat k of a
+vector at one address of SRAM k. A vector is read in one cycle into a 384-bit
+output register, from which a two-entry register slice drives the
+AXI4-Stream pins, so ``axis_tready`` reaches only a register and a small
+enable. At the full export rate a write and a read need two of every three
+cycles, and a write and a read never use one SRAM in the same cycle: a read
+has priority, and a write waits one cycle.
+
+Vectors leave in the order in which the merge took them. Vectors of one slice
+leave in the order in which its banks drained them (section 4.4).
+
+3.5 Register port
+-----------------
+
+The protocol is a four-phase request/acknowledge, given in the interface
+document. A front end on ``cfg_clk`` registers ``cfg_req`` and, on its rise,
+copies ``cfg_addr``, ``cfg_write`` and ``cfg_wdata`` into holding registers
+that no reset clears. The registered request is synchronized into ``clk``
+with two stages. The register file sits in the ``clk`` domain and performs
+the access once, when it sees the request rise while initialisation is done.
+It then loads the read data into a holding register and raises its
+acknowledge, which returns through two stages on ``cfg_clk``. Address, write
+data and read data cross as qualified data, held stable by the handshake.
+``rst_n`` is also synchronized into ``cfg_clk``, asserting at once, and
+``cfg_ack`` is held low while either domain is in reset. Slice registers are
+written over the ``ctl_`` bus, which broadcasts each write of TIMEOUT_NS and
+BURST_GAP_NS to the four slices.
+
+4. Slice
+========
+
+4.1 Input and bank steering
+---------------------------
+
+Records enter a 12-entry input FIFO. Its head moves each cycle into the
+4-entry conflict queue of its bank, unless that queue is full; the FIFO then
+waits. A credit returns on ``rin_credit`` when a record leaves the FIFO.
+Sweep requests enter an 8-entry sweep FIFO, whose head moves into its bank's
+one-entry sweep register when that is free; a credit returns on
+``swp_credit`` when a request leaves the FIFO.
+
+4.2 Issue
+---------
+
+A bank issues one operation every second cycle, on its own phase: banks 0
+and 2 on even cycles after reset, banks 1 and 3 on odd ones. It takes the
+head of its conflict queue, or else its sweep request. A sweep request that
+has waited 64 issue slots takes the next slot. An end-of-flow record or a
+sweep is issued only when the bank's drain register will be free: empty, and
+no end-of-flow record or sweep of the bank still in the pipeline. Records of
+one bank issue in the order in which they arrived.
+
+4.3 Bank pipeline
+-----------------
+
+Each bank drives its three SRAMs' address, chip enable and write enable from
+one port register, and their write data from the W register. The next table
+gives each register by the clock edge that loads it, counted from edge e, at
+which the SRAM samples a read.
+
+=====  ========================================  ============================================
+Edge   Register loaded                           Work before the edge
+=====  ========================================  ============================================
+e-1    SRAM port register (read)                 issue
+e      none; the SRAM samples the read
+e+1    R: read data, 384 bits                    SRAM access; address matches and timestamp
+                                                 differences against the operations in F, U
+e+2    F: forwarded word, gap and bins           3-to-1 word select by the registered
+                                                 matches; gap select; leading-zero binning
+e+3    U: updated word, drain vector             counters, minima and maxima, histograms
+e+4    W: write data; SRAM port register         write skip decision
+       (write address, write enable)
+e+5    none; the SRAM samples the write
+=====  ========================================  ============================================
+
+Read to write-back is five cycles. The port register loads reads on one phase
+and writes on the other, so a read and a write never meet on one SRAM.
+
+4.4 Forwarding and write skipping
+---------------------------------
+
+Every operation, record or sweep, compares and forwards alike. An operation
+in F takes the word of the operation one slot (two cycles) ahead from U, else
+the word of the operation two slots ahead from W, else the SRAM data. The
+operation three or more slots ahead has already written.
+
+The word an operation passes on is the word it would write: updated for a
+record, cleared (all zero) for an end-of-flow record or a sweep hit, and
+unchanged for a sweep miss. A sweep miss writes nothing. A write is skipped
+only when the operation in the next slot of the bank is a record of the same
+flow, since that record will write.
+
+The time of an operation is a record's timestamp or a sweep's ``now``. Its
+difference against an operation ahead of it is taken against the last
+timestamp that that operation passes on: a record's own timestamp, but for a
+sweep the last timestamp of the word that it passes on. For the operation in
+U this is the last timestamp of the U register's word. For the operation in
+F it is the operation's own timestamp for a record and the last timestamp of
+the F register's word for a sweep. Against the SRAM data the difference is
+taken in F. A record gets its gap from the selected difference. A sweep gets
+the age of the flow from it.
+
+4.5 Sweeps and drain
+--------------------
+
+A sweep hits when the word it starts from is valid and either its request has
+``swp_flush`` set (reason 3, flush) or the age is below 2^31 and above
+TIMEOUT_NS (reason 2, timeout). A hit drains the word and passes on a cleared
+word. An end-of-flow record updates the word, drains the updated word with
+reason 1 and passes on a cleared word. A later record of that flow then
+starts a new flow.
+
+Each bank has a 384-bit drain register, loaded at edge e+4. A round-robin
+arbiter over the four banks feeds a three-beat serializer onto ``drn_``. The
+slice starts with 12 beat credits, uses one for each beat and gets one back
+for each ``drn_credit`` pulse.
+
+4.6 Initialisation
+------------------
+
+After ``rst_n`` is released, each bank clears its 256 words, one write a
+cycle. Only then does the slice pulse ``rin_credit`` 12 times and
+``swp_credit`` 8 times, one a cycle. The top sets STATUS.INIT_DONE once every
+slice has returned all its credits, and then pulses each port's
+``rec_credit`` 8 times, one a cycle.
+
+5. Resets
+=========
+
+``rst_n`` resets the core domain: every slice, the distributor, the time
+base, the sweep unit, the drain path, the vector buffer's pointers, the
+register file and the register port's ``clk`` side. All flows, buffered
+records and vectors are lost. ``rst_n`` lasts at least 16 ``clk`` cycles and
+4 ``cfg_clk`` cycles, so every synchronizer and handshake register that it
+must clear has emptied. ``cfg_rst_n`` resets the register port's front end on
+``cfg_clk`` and lasts at least 4 ``cfg_clk`` cycles. The outcome of a reset
+at each port is given in the interface document.
+
+The synchronizer of ``rst_n`` asserts at once and releases after two
+``clk`` edges. The slices get the synchronized reset through two registers.
+Every other flop resets synchronously, since the kit's scan flops have no
+asynchronous reset.
+
+6. Throughput
+=============
+
+A slice accepts one record a cycle and four slices accept four, so the block
+sustains 5.4 G records/s against 4.8 Gpps of minimum-size traffic on eight
+ports (3.56 records a cycle). Four banks of one slice offer two issue slots a
+cycle against one record, so sweeps use free slots and cost no record slot
+when flows spread evenly. The export carries one vector every three cycles.
+Above that rate of flow ends, drain registers fill and records back up
+through credits, with no loss.
+
+``BANKS`` = 4 is set from trial synthesis (runs record). Only ``BANKS`` = 4
+holds four records a cycle with sweeps running and gives 51 SRAMs.
+
+7. Clocks and test
+==================
+
+``clk`` enters on the south edge and drives one tree in the top. Each slice
+has its own tree behind its ``clk`` pin, and the top's tree is balanced
+against the slices' insertion delay, so that top and slice registers on a
+link see the same arrival. ``cfg_clk`` drives only the register port's front
+end and its synchronizers. Every pipeline register group with an enable, and
+every SRAM, is clocked through an ICG behind the clock-gate wrapper, with its
+test enable on ``scan_en``.
+
+Every flop outside the reset synchronizers is a mux-D scan flop. Each slice
+has 8 chains. The top has 11 chains on ``clk`` and 1 on ``cfg_clk``. Each
+chain is on one clock, under 1,500 flops, and none ends on a synchronizer's
+first stage. During shift, ``rst_n`` and ``cfg_rst_n`` are held inactive.
+
+LVT is the main threshold, for flops and the clock tree. SLVT is used where
+timing needs it, at most 35% of the cells of each level.
+
+8. Timing budgets
+=================
+
+The port budgets at the top are the specification's. The next table shows
+what each leaves inside the block at 740.74 ps, before 22 ps of uncertainty
+and the 5% derate.
+
+================  ===================  =====================================
+Interface         Outside              Inside
+================  ===================  =====================================
+``rec_`` inputs   482 ps               259 ps, pin to first flop
+``rec_credit``    482 ps               259 ps, flop to pin
+``axis_``         45% (333 ps)         407 ps
+``cfg_``          40% of 4 ns (1.6 ns) 2.4 ns
+================  ===================  =====================================
+
+The slice ports are registered on both sides, so each top-to-slice link is a
+path between registers. Its wire and repeaters may use at most 60% of the
+period (444 ps). The slice budgets are given in its constraints. The long
+links, from the west end of the spine to slice 3 and from slice 0 to the east
+end, are about 550 um and have one register midway.
+
+The SRAM view is typical only, so it is derated by 10%: 240 ps clock to data
+and 55 ps setup and hold. Every SRAM input comes from a register and every
+output goes to one. The bank loop is F plus U, two cycles for two slots. The
+base keeps at least 80 ps of placed slack on the U stage for the burst
+revision's run-length logic.
+
+9. Burst revision
+=================
+
+The burst revision is a patch on a copy of the base, with the same outlines,
+slice pins and top pins. It adds BURST_GAP_NS, the run logic in the banks
+and the burst fields of the word and the vector. The base reserves the word
+bits 368:341, the vector bits 383:356, register address 0x06, ``ctl_``
+address 1 and 80 ps of U-stage slack.
