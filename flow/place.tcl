@@ -1,0 +1,23 @@
+# ----------------------------------------------------------------------------
+# place.tcl  Design repair and detailed placement
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common.tcl
+
+load_stage scan_stitch
+
+# The new scan ports' buffers and the scan_en tree are sized and buffered
+# here with every other net over its slew, load or fanout limit.
+set_max_fanout $place_max_fanout [current_design]
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage_timing place
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/place.drv.rpt
+
+save_stage place
