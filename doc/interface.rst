@@ -108,8 +108,9 @@ The master raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and
 ``cfg_wdata`` stable, and holds all four until ``cfg_ack`` rises. The block
 raises ``cfg_ack`` with ``cfg_rdata`` valid, and drops it after ``cfg_req``
 falls. The master must not raise ``cfg_req`` again until ``cfg_ack`` is low.
-An access takes about 4 ``cfg_clk`` cycles and 4 ``clk`` cycles from the rise
-of ``cfg_req`` to the rise of ``cfg_ack``. A write returns the register's
+An access takes about 5 ``cfg_clk`` cycles (20 ns) from the rise of
+``cfg_req`` to the rise of ``cfg_ack``, of which about 6 ``clk`` cycles are
+spent in the core. A write returns the register's
 new value on ``cfg_rdata``.
 
 No register clears on read, so a repeated access is harmless. Registers are

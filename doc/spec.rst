@@ -172,21 +172,22 @@ Each slice has an 8-to-1 round-robin arbiter over the eight ports' queues for
 it, which sends at most one record a cycle while it holds a link credit. The
 chosen record crosses to the slice over a valid/credit link. The slice's
 input FIFO has 12 entries and the top holds 12 credits for it. The loop has
-the registers listed in the next table, so one more register costs no
-throughput.
+the registers listed in the next table. The 12 credits cover its 9
+registers, so up to three more registers cost no throughput.
 
 ================================================  ==========
 Register on the record-credit loop                Count
 ================================================  ==========
+credit counter (top)                              1
+arbiter select register (top)                     1
 arbiter output register (top)                     1
 link register midway along the spine (top)        1
 slice input register                              1
-input FIFO read to credit register (slice)        1
+input FIFO (slice)                                1
 slice credit output register                      1
 credit link register midway (top)                 1
 top credit input register                         1
-credit counter (top)                              1
-Total                                             8
+Total                                             9
 ================================================  ==========
 
 A slice that stops for long fills every port's buffer with its records and
