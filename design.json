@@ -31,12 +31,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk",     "period_ns": 0.74074, "target_ns": 0.74074},
-    {"port": "cfg_clk", "period_ns": 4.0,     "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 0.74074,
+      "target_ns": 0.74074
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "fse_tb",
@@ -60,14 +76,29 @@
       "+test=axis_backpressure",
       "+test=resets",
       "+test=reset_cfg_cycles",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/fse_model.sv",
-  "macros": ["fakeram_256x128", "fse_slice"],
+  "macros": [
+    "fakeram_256x128",
+    "fse_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/fse_top.vars.tcl", "sdc": ["constraints/fse_top.sdc"]},
-  "goal": {"figure": "bench_records_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/fse_top.vars.tcl",
+    "sdc": [
+      "constraints/fse_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_records_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
