@@ -42,12 +42,13 @@ endef
 # Layout
 # ----------------------------------------------------------------------------
 
-# $(1) stage script, $(2) stage folder
+# $(1) stage script, $(2) stage folder, $(3) view of the stage, if any
 define layout_run
 	mkdir -p $(2)
-	STAGE_DIR=$(2) $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit \
-	  -log $(2)/$(notdir $(basename $(1))).log $(1) > /dev/null 2>&1 \
-	  || { tail -40 $(2)/$(notdir $(basename $(1))).log; exit 1; }
+	STAGE_DIR=$(2) VIEW='$(3)' $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit \
+	  -log $(2)/$(notdir $(basename $(1)))$(if $(3),_$(3)).log $(1) > /dev/null 2>&1 \
+	  || { tail -40 $(2)/$(notdir $(basename $(1)))$(if $(3),_$(3)).log; exit 1; }
+	grep -E '^(figure|miss) ' $(2)/$(notdir $(basename $(1)))$(if $(3),_$(3)).log || true
 endef
 
 # $(1) check script, $(2) stage folder, $(3) log name
