@@ -14,9 +14,22 @@ source $::env(FLOW_DIR)/$level.vars.tcl
 # Kit and design
 # ----------------------------------------------------------------------------
 
-proc read_libraries {} {
-    foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
-        read_liberty $lib
+# Corners are slow (SS), fast (FF) and typical (TT). With one corner the
+# session keeps the timer's default corner, as a timing view wants.
+proc read_libraries {{corners slow}} {
+    set ::corners $corners
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        set kind [string toupper $corner]
+        foreach lib [concat $::env(${kind}_LIBS) $::env(${kind}_MACRO_LIBS)] {
+            if {[llength $corners] > 1} {
+                read_liberty -corner $corner $lib
+            } else {
+                read_liberty $lib
+            }
+        }
     }
 }
 
@@ -27,18 +40,29 @@ proc read_physical {} {
     }
 }
 
+# A stage behind the tree sets ::clock_tree_built first, so that the port
+# budgets count from the registers' mean clock arrival.
 proc read_timing {} {
+    if {![info exists ::clock_tree_built]} {
+        set ::clock_tree_built 0
+    }
     read_sdc $::env(SDC)
+    if {$::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     source $::env(PLATFORM_DIR)/setRC.tcl
     foreach {layer resistance} $::layer_resistance {
         set_layer_rc -layer $layer -resistance $resistance
+    }
+    if {[info exists ::clock_wire_layer]} {
+        set_wire_rc -clock -layer $::clock_wire_layer
     }
     set_dont_use $::dont_use
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
-proc load_stage {stage} {
-    read_libraries
+proc load_stage {stage {corners slow}} {
+    read_libraries $corners
     read_db $::out_dir/$stage/$stage.odb
     read_timing
 }
@@ -135,12 +159,39 @@ proc ports_with_prefix {prefix} {
     return [lsort -dictionary $names]
 }
 
+# Setup at the slow corner and hold at the fast one, where both are loaded.
 proc report_stage_timing {stage} {
-    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    set setup_corner [lindex $::corners 0]
+    set hold_corner  [expr {"fast" in $::corners ? "fast" : $setup_corner}]
+    set corner_args  [expr {[llength $::corners] > 1}]
+    set setup_scene  [expr {$corner_args ? [list -corner $setup_corner] : {}}]
+    set hold_scene   [expr {$corner_args ? [list -corner $hold_corner] : {}}]
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded {*}$setup_scene \
         > $::stage_dir/$stage.setup.rpt
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded {*}$hold_scene \
+        > $::stage_dir/$stage.hold.rpt
     report_tns > $::stage_dir/$stage.summary.rpt
     report_wns >> $::stage_dir/$stage.summary.rpt
+    report_wns -min >> $::stage_dir/$stage.summary.rpt
     report_design_area >> $::stage_dir/$stage.summary.rpt
+    report_clock_skew >> $::stage_dir/$stage.summary.rpt
     puts "figure $stage wns [format %.1f [sta::worst_slack -max]]"
     puts "figure $stage tns [format %.1f [sta::total_negative_slack -max]]"
+    puts "figure $stage hold_wns [format %.1f [sta::worst_slack -min]]"
+    puts "figure $stage hold_tns [format %.1f [sta::total_negative_slack -min]]"
+    puts "figure $stage cell_area [format %.1f [std_cell_area]]"
+}
+
+# Standard cells without fill and taps, as the utilization target counts them.
+proc std_cell_area {} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [string match PHY_* [$inst getName]]
+            || [string match TAP_* [$inst getName]]} {
+            continue
+        }
+        set area [expr {$area + [dbu_to_um [$master getWidth]] * [dbu_to_um [$master getHeight]]}]
+    }
+    return $area
 }

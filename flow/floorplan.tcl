@@ -87,8 +87,11 @@ if {[info exists sram_rows]} {
 
 if {[info exists block_master]} {
     set blocks [insts_of_master $block_master]
-    set block_width  [dbu_to_um [[[lindex $blocks 0] getMaster] getWidth]]
-    set block_height [dbu_to_um [[[lindex $blocks 0] getMaster] getHeight]]
+    set lef_width  [dbu_to_um [[[lindex $blocks 0] getMaster] getWidth]]
+    set lef_height [dbu_to_um [[[lindex $blocks 0] getMaster] getHeight]]
+    if {abs($lef_width - $block_width) > 0.001 || abs($lef_height - $block_height) > 0.001} {
+        error "$block_master is $lef_width x $lef_height um, the outline wants $block_width x $block_height"
+    }
     set row_width [expr {[llength $blocks] * $block_width + ([llength $blocks] - 1) * $block_channel}]
     set x0 [expr {round(($core_width - $row_width) / 2.0 / $site_width) * $site_width}]
     set y0 [expr {$core_height - $block_height}]
@@ -172,24 +175,46 @@ foreach region $pin_regions {
     }
     set_io_pin_constraint -pin_names $names \
         -region $edge:[format %.3f $begin]-[format %.3f $end]
-
-    # Each bus stays together and in bit order.
-    set buses {}
-    foreach name $names {
-        dict lappend buses [regsub {\[[0-9]+\]$} $name {}] $name
-    }
-    dict for {bus bits} $buses {
-        if {[llength $bits] > 1} {
-            set_io_pin_constraint -pin_names $bits -group -order
-        }
-    }
 }
+
+# Buses are not held together in bit order: the stretches between the
+# straps are shorter than the wider buses, and an ordered group must fit
+# one stretch.
 
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed} {
         error "port [$bterm getName] has no pin region"
     }
 }
+
+# Pins keep clear of the supply straps on their own layers. The straps and
+# their via stacks run to the die edge, and a pin beside them left shorts
+# and end-of-line faults at the edge after detailed routing.
+set excluded 0
+foreach stripe $pdn_core_stripes {
+    lassign $stripe layer width spacing pitch offset
+    if {$spacing eq "followpins"} {
+        continue
+    }
+    if {$layer in $pin_ver_layers} {
+        set edges {bottom top}
+        set length $core_width
+    } elseif {$layer in $pin_hor_layers} {
+        set edges {left right}
+        set length $core_height
+    } else {
+        continue
+    }
+    for {set start $offset} {$start < $length} {set start [expr {$start + $pitch}]} {
+        set begin [expr {max(0.0, $start - $pin_strap_clearance)}]
+        set end   [expr {min($length, $start + 2 * $width + $spacing + $pin_strap_clearance)}]
+        foreach edge $edges {
+            exclude_io_pin_region -region $edge:[format %.3f $begin]-[format %.3f $end]
+        }
+        incr excluded
+    }
+}
+puts "figure floorplan pin_strap_exclusions $excluded"
 
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
 

@@ -15,11 +15,24 @@ set clock_layers     M4-M6
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Portrait 1:1.2 core. Six SRAM widths and three logic strips make the width
-# (6 x 16.72 + 3 x 23.008), two SRAM heights and the band make the height.
-set core_sites       3136
-set core_rows        753
+# Portrait 1:1.2 core sized for 59% partition utilization: standard-cell
+# area over the core less the SRAMs, on the routed base. The placed area
+# grows by the share measured from placement to the routed database for
+# the tree, hold and repair: 9.2% on the first outline (runs record 002),
+# 10.6% on the outline sized from it (runs record 003), which is used.
+# Six SRAM widths and three strips make the width, two SRAM rows and the
+# band the height, so strips and band follow from the outline.
 set site_name        asap7sc7p5t
+set site_width       0.054
+set row_height       0.27
+set placed_area      6028.0
+set routed_growth    [expr {6666.6 / 6028.0}]
+set utilization      0.59
+set sram_area        [expr {12 * 16.72 * 84.0}]
+set core_aspect      1.2
+set core_area        [expr {$placed_area * $routed_growth / $utilization + $sram_area}]
+set core_sites       [expr {round(sqrt($core_area / $core_aspect) / $site_width)}]
+set core_rows        [expr {round($core_aspect * $core_sites * $site_width / $row_height)}]
 
 # Each row holds two banks, three SRAMs each, in pairs that face a strip.
 # Banks 0 and 1 take the south row. The north row is flipped about the x
@@ -53,8 +66,11 @@ set pin_mouths {
     1 {clk rst_n ctl_* scan_*}
     2 {drn_*}
 }
-set pin_mouth_margin 1.5
+# The drain mouth holds 131 pins at every second M5 track between the
+# straps, which a 1.5 um margin left one slot short of.
+set pin_mouth_margin 1.0
 set pin_ver_layers   {M5}
+set pin_strap_clearance 0.3
 set pin_hor_layers   {M4}
 
 # ----------------------------------------------------------------------------
@@ -116,3 +132,49 @@ set check_region_max       75.0
 set check_top_layer        M6
 set check_top_supply_layer M6
 set check_max_enable_fanout 48
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Clock wires are estimated on M5, where the tree runs, and not at the
+# platform's default of 51 ohm/um. The tree is LVT buffers only.
+set clock_wire_layer M5
+set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_max_skew     30.0
+
+# Each SRAM's gate is taken off the clock while the tree is built and then
+# hung on the tree net whose arrival puts the SRAM clock pin this far ahead
+# of its bank's registers at SS. That gives read data the time and covers
+# the SRAM's hold at SS; hold at FF is repaired.
+set sram_clock_pin   clk
+set sram_clock_lead  50.0
+set sram_group_regexp {^(gen_bank\[[0-9]+\]\.u_bank)\.}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Setup aims a little past zero for the wires still to come. Hold keeps a
+# margin for the few picoseconds that flat timing loses against the block.
+set setup_margin     5.0
+set hold_margin      10.0
+set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# No capacity is held back from the global route, so that its overflow
+# counts against the tracks that the detailed route has.
+set route_adjustments {}
+set route_iterations 100
+set route_max_overflow 0
+set route_min_wns    -15.0
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+set fill_cells       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+                      FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

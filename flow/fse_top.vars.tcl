@@ -18,16 +18,28 @@ set layer_resistance {M8 8.4e-3 M9 8.9e-3}
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Landscape 2:1 core, 725.976 x 362.88 um.
-set core_sites       13444
-set core_rows        1344
+# Landscape 2:1 core. Four slices in one row along the north edge, all in
+# R0, with three plain channels between them make the width; the height
+# is half of it, and the spine below the slices takes the rest. The
+# slice's outline is its own level's (its abstract, which the floorplan
+# checks against these figures).
 set site_name        asap7sc7p5t
-
-# The four slices stand in one row along the north edge, slice 0 in the
-# west, all in R0, with plain channels between them.
+set site_width       0.054
+set row_height       0.27
 set block_master     fse_slice
-set block_channel    12.0
+set block_count      4
+set block_width      153.144
+set block_height     183.870
+# Channels of at most 12 um, a whole number of sites so that every slice
+# stands on the site grid: 222 sites, 11.988 um.
+set max_channel      12.0
+set block_channel    [expr {floor($max_channel / $site_width) * $site_width}]
 set block_orient     R0
+set core_aspect      2.0
+set core_width_um    [expr {$block_count * $block_width + ($block_count - 1) * $block_channel}]
+set core_sites       [expr {round($core_width_um / $site_width)}]
+set core_rows        [expr {round($core_sites * $site_width / $core_aspect / $row_height)}]
+set spine_height     [expr {$core_rows * $row_height - $block_height}]
 
 # The vector buffer's SRAMs stand at the east end of the spine, flush with
 # the south edge, each with its pins facing a strip of logic to its west.
@@ -47,20 +59,32 @@ set tap_distance     25
 # ----------------------------------------------------------------------------
 
 # Records enter at the west end of the spine, beside the distributor, and
-# the stream leaves on the east edge above the vector buffer. Each slice's
-# scan ports stand under its middle strip mouth; the register port, clocks,
-# resets and the top's own chains stand at mid-spine.
-# Bus bits are matched with ? for the brackets.
-set pin_edges {
-    {left    2.0 150.0 {rec_*}}
-    {right  90.0 155.0 {axis_*}}
-    {bottom  79.0 103.0 {scan_in?[0-7]? scan_out?[0-7]?}}
-    {bottom 260.0 284.0 {scan_in?[89]? scan_in?1[0-5]? scan_out?[89]? scan_out?1[0-5]?}}
-    {bottom 442.0 466.0 {scan_in?1[6-9]? scan_in?2[0-3]? scan_out?1[6-9]? scan_out?2[0-3]?}}
-    {bottom 623.0 647.0 {scan_in?2[4-9]? scan_in?3[01]? scan_out?2[4-9]? scan_out?3[01]?}}
-    {bottom 300.0 430.0 {clk rst_n cfg_* scan_*}}
+# the stream leaves on the east edge above the vector buffer, both below
+# the slice row. Each slice's scan ports stand under its middle strip
+# mouth (the slice's strip 1, 67.768 to 85.376 um from its west edge);
+# the register port, clocks, resets and the top's own chains stand at
+# mid-spine, west of slice 2's scan ports. Bus bits are matched with ?
+# for the brackets.
+set pin_top_margin   4.0
+set slice_scan_mouth {68.8 84.4}
+set slice_scan_bits {
+    {scan_in?[0-7]? scan_out?[0-7]?}
+    {scan_in?[89]? scan_in?1[0-5]? scan_out?[89]? scan_out?1[0-5]?}
+    {scan_in?1[6-9]? scan_in?2[0-3]? scan_out?1[6-9]? scan_out?2[0-3]?}
+    {scan_in?2[4-9]? scan_in?3[01]? scan_out?2[4-9]? scan_out?3[01]?}
 }
+set pin_edges [list \
+    [list left  2.0  [expr {$spine_height - $pin_top_margin}] {rec_*}] \
+    [list right 90.0 [expr {$spine_height - $pin_top_margin}] {axis_*}]]
+for {set slot 0} {$slot < $block_count} {incr slot} {
+    set slot_x [expr {$slot * ($block_width + $block_channel)}]
+    lassign $slice_scan_mouth begin end
+    lappend pin_edges [list bottom [expr {$slot_x + $begin}] [expr {$slot_x + $end}] \
+                           [lindex $slice_scan_bits $slot]]
+}
+lappend pin_edges {bottom 290.0 390.0 {clk rst_n cfg_* scan_*}}
 set pin_ver_layers   {M5 M7}
+set pin_strap_clearance 0.3
 set pin_hor_layers   {M4 M6}
 
 # ----------------------------------------------------------------------------
@@ -90,6 +114,46 @@ set pdn_macro_grids {
     sram  {cells fakeram_256x128 halo 1.0 stripes {} connects {{M4 M5 {}}}}
 }
 set write_abstract   0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree is balanced against the slices' own insertion delay from their
+# timing views, so that the registers on each side of a link see the same
+# arrival. The vector buffer's SRAMs lead their registers as in the slice.
+set clock_wire_layer M5
+set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_max_skew     30.0
+set sram_clock_pin   clk
+set sram_clock_lead  50.0
+set sram_group_regexp {^(u_vector_buffer)\.}
+set block_clock_buffer BUFx8_ASAP7_75t_L
+set block_clock_step 20.0
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set setup_margin     5.0
+set hold_margin      10.0
+set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_adjustments {}
+set route_iterations 100
+set route_max_overflow 0
+set route_min_wns    -15.0
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+set fill_cells       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+                      FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -1,0 +1,50 @@
+# ----------------------------------------------------------------------------
+# final.tcl  Final database, parasitics, netlist and reports
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common.tcl
+
+set ::clock_tree_built 1
+load_stage eco {slow fast}
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+save_stage final
+write_verilog $stage_dir/$level.v
+write_verilog -include_pwr_gnd $stage_dir/${level}_pg.v
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The kit has one set of extraction rules, which serves both corners.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $stage_dir/$level.spef
+read_spef $stage_dir/$level.spef
+write_sdc $stage_dir/$level.sdc
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+report_stage_timing final
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/final.drv.rpt
+report_clock_latency -corner slow > $stage_dir/final.latency_ss.rpt
+report_clock_latency -corner fast > $stage_dir/final.latency_ff.rpt
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set macro_area [expr {$macro_area + [dbu_to_um [$box dx]] * [dbu_to_um [$box dy]]}]
+    }
+}
+set core_area [expr {[dbu_to_um [$die dx]] * [dbu_to_um [$die dy]]}]
+set cells [std_cell_area]
+puts "figure final core [format %.3f [dbu_to_um [$die dx]]] x [format %.3f [dbu_to_um [$die dy]]] um"
+puts "figure final utilization [format %.1f [expr {100.0 * $cells / ($core_area - $macro_area)}]]"
+drt::check_drc -output_file $stage_dir/final.drc.rpt
+set violations [llength [regexp -all -inline {violation type} [read [open $stage_dir/final.drc.rpt]]]]
+puts "figure final drc $violations"

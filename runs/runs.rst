@@ -1,0 +1,25 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst  Table of layout runs
+.. ----------------------------------------------------------------------------
+
+=========
+Run table
+=========
+
+Each run that decided something has a record of its own beside this file.
+Setup is at SS and hold at FF, in function mode. Figures at the final stage
+are on extracted parasitics, earlier ones on estimates. Cell area counts
+standard cells without taps and fill.
+
+====  =========  ==============  ======  ======  =======  ========  ===  ===========  ================
+Run   Level      Stage reached   WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um2     Commit
+====  =========  ==============  ======  ======  =======  ========  ===  ===========  ================
+001   both       synthesis       n/a     n/a     n/a      n/a       n/a  4,830 slice  uncommitted tree
+002a  fse_slice  detailed route  +24.8   0       +4.3     0         29   6,611        uncommitted tree
+002b  fse_slice  final           +14.0   0       +3.5     0         0    6,534        uncommitted tree
+003a  fse_slice  final           +23.7   0       +4.0     0         0    6,667        uncommitted tree
+003b  fse_slice  final           +21.5   0       +5.5     0         0    6,720        uncommitted tree
+003c  fse_slice  final           +21.6   0       +9.1     0         0    6,802        uncommitted tree
+004a  fse_top    global route    -22.3   -937    -30.1    0         n/a  9,808        uncommitted tree
+004b  fse_top    global route    -16.3   -2,952  -1.6     0         n/a  10,062       uncommitted tree
+====  =========  ==============  ======  ======  =======  ========  ===  ===========  ================
