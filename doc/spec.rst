@@ -120,7 +120,7 @@ sends address bits [1:0] as zero and the top's drain merge fills them in.
 
 A record of length L and timestamp T updates its flow word as follows. The
 word it starts from is the word that the previous operation of the flow
-passed on (section 5.3).
+passed on (section 4.4).
 
 - Word not valid (a new flow): valid is set, last timestamp T, packet count 1,
   byte count L, minimum and maximum size L, minimum and maximum gap 0, size
@@ -249,8 +249,9 @@ enable. At the full export rate a write and a read need two of every three
 cycles, and a write and a read never use one SRAM in the same cycle: a read
 has priority, and a write waits one cycle.
 
-Vectors leave in the order in which the merge took them. Vectors of one slice
-leave in the order in which its banks drained them (section 4.4).
+Vectors leave in the order in which the merge took them. Vectors of one bank
+leave in the order in which the bank drained them. Between banks of a slice
+the order is set by the slice's drain arbiter (section 4.5).
 
 3.5 Register port
 -----------------
@@ -306,7 +307,7 @@ Edge   Register loaded                           Work before the edge
 =====  ========================================  ============================================
 e-1    SRAM port register (read)                 issue
 e      none; the SRAM samples the read
-e+1    R: read data, 384 bits                    SRAM access; address matches and timestamp
+e+1    R: read data, 341 bits                    SRAM access; address matches and timestamp
                                                  differences against the operations in F, U
 e+2    F: forwarded word, gap and bins           3-to-1 word select by the registered
                                                  matches; gap select; leading-zero binning
@@ -316,7 +317,9 @@ e+4    W: write data; SRAM port register         write skip decision
 e+5    none; the SRAM samples the write
 =====  ========================================  ============================================
 
-Read to write-back is five cycles. The port register loads reads on one phase
+The pipeline registers hold the 341 bits of the word that the base revision
+uses, and the reserved bits 383:341 are written as zero. Read to write-back
+is five cycles. The port register loads reads on one phase
 and writes on the other, so a read and a write never meet on one SRAM.
 
 4.4 Forwarding and write skipping
@@ -380,7 +383,8 @@ must clear has emptied. ``cfg_rst_n`` resets the register port's front end on
 at each port is given in the interface document.
 
 The synchronizer of ``rst_n`` asserts at once and releases after two
-``clk`` edges. The slices get the synchronized reset through two registers.
+``clk`` edges. The slices get the synchronized reset through two registers
+in the top and one more at the slice's input.
 Every other flop resets synchronously, since the kit's scan flops have no
 asynchronous reset.
 
@@ -445,8 +449,94 @@ output goes to one. The bank loop is F plus U, two cycles for two slots. The
 base keeps at least 80 ps of placed slack on the U stage for the burst
 revision's run-length logic.
 
-9. Burst revision
-=================
+9. Floorplan
+============
+
+9.1 Slice
+---------
+
+A slice is a portrait 1:1.2 rectangle. Its core is sized for the
+specification's 59% partition utilization, the standard-cell area over the
+core area less the SRAMs, on the routed base. The placed standard-cell area
+grows by the tree, hold buffers and repair on the way to the routed
+database, by 10.6% as measured in the runs record. The core area follows as
+placed area x 1.106 / 0.59 + 12 x 16.72 x 84.0 um2. The next table gives the
+figures.
+
+=====================================  =======================
+Item                                   Value
+=====================================  =======================
+Placed standard-cell area              6,028 um2
+Routed standard-cell area (estimate)   6,667 um2
+SRAM area, 12 x 16.72 x 84.0 um        16,854 um2
+Core and die                           153.144 x 183.870 um
+Logic strips, 3                        17.608 um wide
+Band between the SRAM rows             15.870 um tall
+=====================================  =======================
+
+The SRAMs stand in two rows of six, one flush with the north edge and one
+flush with the south edge. Each row holds two banks, three SRAMs each, and
+banks 0 and 1 take the south row. In each row the SRAMs face each other in
+pairs across a logic strip, so every SRAM's pins face logic, and the north
+row is flipped so that the address, enable and clock pins of both rows lie
+next to the band. The band's height follows from the outline ratio, not from
+its contents, so the wide F and U logic spreads from the band into the
+strips. Signals cross the SRAMs on M6 east to west and on M5 north to south.
+
+All slice pins stand in the three strip mouths on the south edge: records
+and sweeps in the west mouth, clock, reset, register writes and scan in the
+middle one, and the drain in the east one, since records arrive from the
+west end of the spine and vectors leave for its east end.
+
+9.2 Top
+-------
+
+The top is a landscape 2:1 rectangle. The four slices stand in one row
+along the north edge, all in R0, with channels of 11.988 um between them
+(222 sites, the largest width on the site grid within 12 um). The row sets
+the width, 4 x 153.144 + 3 x 11.988 = 648.540 um, and the ratio the height,
+324.270 um, so the spine along the south is 140.4 um tall. The record pins
+stand on the spine's west edge with the distributor behind them. The slice
+links run east along the spine to each slice's mouths. The vector buffer's
+three SRAMs stand at the spine's east end, beside the AXI4-Stream pins on the
+east edge. The register port sits on the south edge in the middle of the
+spine. The spine holds several times the area of the top's own logic, and
+no logic is added to fill it.
+
+10. Power
+=========
+
+A slice uses M1 to M6: rails on M1 and M2, straps on M5 and M6 at a 5.4 um
+pitch, the SRAMs' M4 supply pins reached from M5, and its supply pins on M6.
+The top uses M1 to M7 for signals and M8 and M9 for power: straps on M5 to
+M7 at 10.8 um over the spine, M7 straps at 5.4 um over the slice row joined
+to the slices' M6 pins, and M8 and M9 straps 1.6 um wide at a 12.8 um
+pitch. The vias between M6 and M7 keep a cut pitch of 0.078 um and those
+between M8 and M9 one of 0.114 um, as the kit's rules need.
+
+The chip's bumps are VDD and VSS each on a 50 um grid, offset by half a
+pitch, each a 16 um pad whose source points lie on the M9 straps under it.
+Static IR drop is limited to 3% a rail, shared as 0.8% inside a slice and
+2.2% at the top, since the drops of the two levels add. Each SRAM adds
+7 mW to its Liberty power.
+
+11. Clock structure
+===================
+
+Each slice builds its own tree behind its ``clk`` pin. The tree's wires are
+estimated on M5, and the SRAM clocks, each behind its ICG, are taken up their
+branches by whole buffer stages so that they lead the bank registers, by 21
+to 46 ps at SS. Hold at the SRAM inputs is checked at FF and padded where the
+lead is short. The slice's mean register clock arrival is 258 ps at SS,
+196 ps at TT and 161 ps at FF, as its timing views give it.
+
+The top's tree is balanced against the slices' insertion delay. Each slice's
+clock pin has two buffers in front of it, so that the slices' registers and
+the top's registers on each link see the same arrival, within 5 ps at SS.
+The top's registers therefore sit at about 525 ps of clock latency.
+
+12. Burst revision
+==================
 
 The burst revision is a patch on a copy of the base, with the same outlines,
 slice pins and top pins. It adds BURST_GAP_NS, the run logic in the banks

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// fse_pkg.sv  Field positions and sizes shared by all units
+// fse_pkg.sv  Field positions and sizes used by every unit
 // ----------------------------------------------------------------------------
 
 package fse_pkg;
@@ -59,7 +59,7 @@ package fse_pkg;
   localparam int WORD_SPARE_LSB        = 369;
   localparam int WORD_SPARE_BITS       = 15;
 
-  // Bits 340:0 hold every field of the base revision; the rest are zero
+  // Every field of the base revision lies in bits 340:0, and the rest are zero
   localparam int WORD_BASE_BITS        = 341;
 
   // Histogram bins

@@ -48,6 +48,17 @@ output_pct = [0.0, 60.0]
 name = "fakeram_256x128"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# TIMEOUT_NS holds 30 bits, since the timeout plus one sweep pass must stay
+# below 2^30 ns. The top sends bits 31:30 of a ctl_ write as zero.
+[[allow]]
+what   = "unread_input"
+names  = ["ctl_data[30]", "ctl_data[31]"]
+reason = "TIMEOUT_NS holds 30 bits; the link keeps the 32-bit register width for later registers"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
