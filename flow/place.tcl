@@ -4,7 +4,12 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
+# scan_en is held by case analysis in both modes, and a constant net gets
+# no slew repair. It is left free here so that its tree meets the slew
+# limit at every clock gate and scan flop, and its own paths stay untimed.
+set ::SDC_SCAN_EN_FREE 1
 load_stage scan_stitch
+set_false_path -from [get_ports $scan_enable]
 
 # The new scan ports' buffers and the scan_en tree are sized and buffered
 # here with every other net over its slew, load or fanout limit.
