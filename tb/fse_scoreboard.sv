@@ -28,6 +28,7 @@ package fse_scoreboard;
     longint     bytes_drained;
     longint     reasons[4];
     int         timeouts_of[4096];
+    int         flushes_of[4096];
 
     function new(string board_name);
       name    = board_name;
@@ -50,6 +51,7 @@ package fse_scoreboard;
         out_bytes[f]   = 0;
         out_eof[f]     = 0;
         timeouts_of[f] = 0;
+        flushes_of[f]  = 0;
       end
     endfunction
 
@@ -128,6 +130,8 @@ package fse_scoreboard;
           fail($sformatf("cycle %0d flow %03h: false timeout, last %08h, now at most %08h, timeout %0d",
                          cycle, v.flow, v.last_ts, now, timeout));
       end
+      if (v.reason == M_REASON_FLUSH)
+        flushes_of[v.flow]++;
       if (v.reason == M_REASON_FLUSH && !flush_seen)
         fail($sformatf("cycle %0d flow %03h: flush reason without a flush", cycle, v.flow));
 

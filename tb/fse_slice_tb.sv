@@ -426,6 +426,45 @@ module fse_slice_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Lengths and gaps of one bin
+  // --------------------------------------------------------------------------
+
+  // Step n of a bin's list: the top bit with each lower bit, the top bit
+  // alone, all ones below it, then random values under the top bit
+  function automatic bit [13:0] length_in_bin(int bin, int n);
+    int top;
+    if (bin == 0)
+      return 14'(n % 127 + 1);
+    top = (bin == 7) ? 13 : bin + 6;
+    if (n < top)
+      return (14'd1 << top) | (14'd1 << n);
+    case (n % 3)
+      0:       return 14'd1 << top;
+      1:       return (14'd1 << (top + 1)) - 14'd1;
+      default: return (14'd1 << top) | (14'($urandom) & ((14'd1 << top) - 14'd1));
+    endcase
+  endfunction
+
+  // Step n of a gap bin's list: each top bit of the bin's nibble paired with
+  // each bit of the lower nibbles, so that every higher bit alone overrides
+  // every lower bin. Bin 7 holds gaps from 2^28 up to 2^31 - 1.
+  function automatic bit [31:0] gap_in_bin(int bin, int n);
+    int tops;
+    int top;
+    if (bin == 0)
+      return 32'(n % 16);
+    tops = (bin == 7) ? 3 : 4;
+    top  = 4 * bin + n % tops;
+    if (n < tops * 4 * bin)
+      return (32'd1 << top) | (32'd1 << (n / tops));
+    case (n % 3)
+      0:       return 32'd1 << top;
+      1:       return (32'd1 << (top + 1)) - 32'd1;
+      default: return (32'd1 << top) | ($urandom & ((32'd1 << top) - 32'd1));
+    endcase
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Runs
   // --------------------------------------------------------------------------
 
@@ -464,6 +503,79 @@ module fse_slice_tb;
       sweep_now(10'(a), 0, 1'b0, 0);
     settle(40);
     drain_all("workload");
+  endtask
+
+  // Long flows, one per bin and bank: every bin of both histograms counts
+  // through 511 and halves. Each bin's lengths and gaps are sent with the
+  // flow one slot, two slots and eight slots behind itself, so that they
+  // come from the forwarding paths of U, of W and of the SRAM.
+  task automatic run_histogram_flows();
+    localparam int STEPS = 177;
+    bit [31:0] last[8];
+    int        step[8];
+    int        flow;
+
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int i = 0; i < 8; i++) begin
+        last[i] = $urandom;
+        step[i] = 0;
+      end
+      for (int path = 0; path < 3; path++) begin
+        for (int i = 0; i < 8 * STEPS; i++) begin
+          case (path)
+            0:       flow = i / STEPS;
+            1:       flow = 2 * (i / (2 * STEPS)) + i % 2;
+            default: flow = i % 8;
+          endcase
+          send_bin_record(bank, flow, step[flow] % STEPS, last[flow]);
+          step[flow]++;
+          while (rin_q.size() > 40)
+            @(negedge clk);
+        end
+      end
+    end
+    settle(40);
+    for (int bank = 0; bank < 4; bank++)
+      for (int i = 0; i < 8; i++)
+        sweep(10'(flow_of(bank, 240 + i) >> 2), $urandom, 1'b1, 0);
+    settle(40);
+  endtask
+
+  // A record whose length and gap fall in the bin numbered as its flow.
+  // Bin 0 now and then takes an older timestamp, which gives a gap of 0.
+  task automatic send_bin_record(int bank, int flow, int n, inout bit [31:0] last);
+    bit [31:0] ts;
+    if (flow == 0 && n % 8 == 5)
+      ts = last - 32'($urandom_range(1000, 1));
+    else
+      ts = last + gap_in_bin(flow, n);
+    send(flow_of(bank, 240 + flow), ts, length_in_bin(flow, n), 1'b0, 0);
+    last = ts;
+  endtask
+
+  // With the drain stopped and a claim on the drain register, an urgent
+  // sweep waits while records of the bank take every slot
+  task automatic run_blocked_sweep();
+    bit [11:0] swept;
+    bit [11:0] busy;
+
+    swept = flow_of(0, 180);
+    busy  = flow_of(0, 181);
+    send_now(swept, 0, 14'd64, 1'b0, 0);
+    settle(20);
+    drain_hold = 1'b1;
+    for (int i = 0; i < 5; i++)
+      send_now(flow_of(0, 170 + i), 0, 14'd64, 1'b1, 0);
+    repeat (100) @(negedge clk);
+    sweep_now(swept[11:2], 0, 1'b1, 0);
+    for (int i = 0; i < 300; i++)
+      send_now(busy, 0, 14'(64 + i % 512), 1'b0, 0);
+    wait (rin_q.size() == 0);
+    repeat (40) @(negedge clk);
+    drain_hold = 1'b0;
+    settle(30);
+    if (board.outstanding_of(swept) != 0)
+      fail("flush lost after the drain register was freed");
   endtask
 
   task automatic run_pipeline();
@@ -608,6 +720,8 @@ module fse_slice_tb;
     if (board.outstanding_of(a) != 0)
       fail("sweep missed above the new timeout");
 
+    run_histogram_flows();
+    run_blocked_sweep();
     drain_all("pipeline");
   endtask
 
@@ -662,7 +776,8 @@ module fse_slice_tb;
 
     // Nothing is judged until the reset has acted
     repeat (4) @(negedge clk);
-    judge = 1'b1;
+    judge  = 1'b1;
+    budget = cycle + 2000;
     reset_slice();
 
     case (test)
@@ -671,7 +786,7 @@ module fse_slice_tb;
         run_workload();
       end
       "pipeline": begin
-        budget = cycle + 30000;
+        budget = cycle + 90000;
         run_pipeline();
       end
       default:

@@ -125,6 +125,8 @@ module fse_tb;
   bit           record_vector_times;
   bit [31:0]    now_load_ts;
   longint       vector_times[$];
+  bit           record_vector_flows;
+  bit [11:0]    vector_flows[$];
 
   fse_axis_sink u_sink (
     .clk           (clk),
@@ -289,6 +291,8 @@ module fse_tb;
       last_vector_cycle = cycle;
       if (record_vector_times)
         vector_times.push_back(cycle);
+      if (record_vector_flows)
+        vector_flows.push_back(u_sink.completed[0][11:0]);
       if (debug) begin
         vector_t v;
         v = vector_t'(u_sink.completed[0]);
@@ -851,6 +855,40 @@ module fse_tb;
 
   task automatic run_flush_traffic();
     bit [11:0] hot[8];
+    bit        flushed;
+    int        waited;
+    longint    flushes_before;
+
+    // One bank of every slice takes each slot, bank 0 to 3 in turn, at
+    // word 0. A request of the pass must wait no more than 64 slots, so the
+    // flow drains while its records keep coming.
+    for (int bank = 0; bank < 4; bank++) begin
+      feeding = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        automatic int port = p;
+        automatic bit [11:0] flow = flow_addr(p, bank, 0);
+        fork
+          feed_one(port, flow, 0, 0, 1 << 30, 0);
+        join_none
+      end
+      repeat (400) @(negedge clk);
+      reg_write(M_ADDR_CONTROL, regs.control | (32'd1 << M_CONTROL_FLUSH));
+      waited = 0;
+      do begin
+        @(negedge clk);
+        flushed = 1'b1;
+        for (int p = 0; p < 4; p++)
+          if (board.flushes_of[flow_addr(p, bank, 0)] == 0)
+            flushed = 1'b0;
+        waited++;
+      end while (!flushed && waited < 1500);
+      if (!flushed)
+        fail($sformatf("flush of bank %0d, busy every slot, waited more than 1500 cycles", bank));
+      feeding = 1'b0;
+      wait_flush_done();
+      credits_home();
+    end
+    flushes_before = board.reasons[M_REASON_FLUSH];
 
     reg_write(M_ADDR_TIMEOUT_NS, 32'd1500);
     reg_write(M_ADDR_SWEEP_INTERVAL, 32'd1);
@@ -875,8 +913,9 @@ module fse_tb;
     for (int p = 4; p < 8; p++)
       if (board.timeouts_of[hot[p]] < 2)
         fail($sformatf("flow %03h timed out %0d times under traffic", hot[p], board.timeouts_of[hot[p]]));
-    if (board.reasons[M_REASON_FLUSH] < 24)
-      fail($sformatf("%0d flush drains under traffic, expected 24 or more", board.reasons[M_REASON_FLUSH]));
+    if (board.reasons[M_REASON_FLUSH] - flushes_before < 24)
+      fail($sformatf("%0d flush drains under traffic, expected 24 or more",
+                     board.reasons[M_REASON_FLUSH] - flushes_before));
   endtask
 
   // --------------------------------------------------------------------------
@@ -948,7 +987,29 @@ module fse_tb;
     drain_all(name);
   endtask
 
+  // With NS_PER_CYCLE at 0, NOW holds the first record's timestamp exactly.
+  // Each port in turn sends the first record, once with each bit value.
+  task automatic check_now_load();
+    bit [31:0] ts;
+    bit [31:0] now;
+    for (int round = 0; round < 16; round++) begin
+      ts = 32'h5A3C_96E1 ^ (32'h0101_0101 << (round % 8));
+      if (round >= 8)
+        ts = ~ts;
+      reg_write(M_ADDR_NS_PER_CYCLE, 32'd0);
+      port_q[round % 8].push_back(entry_at(flow_addr(round % 4, 0, 50), ts, 14'd64, 1'b0, 0));
+      repeat (40) @(negedge clk);
+      reg_read(M_ADDR_NOW, now);
+      if (now != ts)
+        fail($sformatf("NOW %08h after a first record at %08h on port %0d", now, ts, round % 8));
+      core_reset();
+      wait (port_live);
+    end
+  endtask
+
   task automatic run_time_base();
+    check_now_load();
+
     // First record high in the range, then an idle beyond the timeout
     time_base_phase("high_start", 32'hC000_0000, 0, 0, 2400, 3000);
 
@@ -1259,6 +1320,49 @@ module fse_tb;
   // registers: map, masks, counters and dropped records
   // --------------------------------------------------------------------------
 
+  // From a core reset, with sweeps off until every flow has aged, the
+  // timeout walk drains the flows of one slice in address order. A write of
+  // BURST_GAP_NS leaves the slices' timeout alone.
+  task automatic check_sweep_order();
+    bit [11:0] flow;
+    int        count[4];
+    int        previous[4];
+
+    core_reset();
+    wait (port_live);
+    reg_write(M_ADDR_CONTROL, 32'h0000_00FF);
+    reg_write(M_ADDR_TIMEOUT_NS, 32'd200);
+    reg_write(M_ADDR_BURST_GAP_NS, 32'h3FFF_FFFF);
+    for (int s = 0; s < 4; s++)
+      for (int b = 0; b < 4; b++)
+        for (int w = 0; w < 4; w++)
+          port_q[(s + b + w) % 8].push_back(entry(flow_addr(s, b, w), any_length(), 1'b0, 0, 0));
+    credits_home();
+    repeat (400) @(negedge clk);
+    vector_flows.delete();
+    record_vector_flows = 1'b1;
+    reg_write(M_ADDR_SWEEP_INTERVAL, 32'd25);
+    reg_write(M_ADDR_CONTROL, 32'h0000_01FF);
+    repeat (700) @(negedge clk);
+    record_vector_flows = 1'b0;
+    if (board.outstanding() != 0)
+      fail($sformatf("%0d aged records left after the walk passed their addresses", board.outstanding()));
+    for (int s = 0; s < 4; s++) begin
+      count[s]    = 0;
+      previous[s] = -1;
+    end
+    foreach (vector_flows[i]) begin
+      flow = vector_flows[i];
+      if (int'(flow[11:2]) <= previous[flow[1:0]])
+        fail($sformatf("slice %0d: flow %03h drained after address %03h", flow[1:0], flow, previous[flow[1:0]]));
+      previous[flow[1:0]] = int'(flow[11:2]);
+      count[flow[1:0]]++;
+    end
+    for (int s = 0; s < 4; s++)
+      if (count[s] != 16)
+        fail($sformatf("slice %0d: %0d of 16 aged flows timed out in the walk", s, count[s]));
+  endtask
+
   task automatic run_registers();
     bit [31:0] data;
     bit [31:0] now_first;
@@ -1356,6 +1460,7 @@ module fse_tb;
     repeat (2800) @(negedge clk);
     if (board.outstanding() != 0)
       fail("aged flows not swept with SWEEP_INTERVAL 0");
+    check_sweep_order();
     drain_all("registers");
   endtask
 
@@ -1403,6 +1508,7 @@ module fse_tb;
     hold_off            = 1'b0;
     last_vector_cycle   = 0;
     record_vector_times = 1'b0;
+    record_vector_flows = 1'b0;
     now_load_ts         = '0;
     for (int n = 0; n < 8; n++) begin
       credits[n]     = 0;
