@@ -184,6 +184,9 @@ Port                    ``rst_n`` asserted (core reset)                   ``cfg_
 Registers               Reset values.                                     Unchanged.
 ======================  ===============================================  ===============================================
 
+``cfg_ack`` is the acknowledge register gated by both resets, so it falls as
+soon as either reset asserts, not on a ``cfg_clk`` edge.
+
 The minimum reset lengths are 16 ``clk`` and 4 ``cfg_clk`` cycles for
 ``rst_n``, and 4 ``cfg_clk`` cycles for ``cfg_rst_n``. Initialisation takes
 about 300 ``clk`` cycles after ``rst_n`` is released. An access may start in

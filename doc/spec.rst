@@ -266,7 +266,11 @@ It then loads the read data into a holding register and raises its
 acknowledge, which returns through two stages on ``cfg_clk``. Address, write
 data and read data cross as qualified data, held stable by the handshake.
 ``rst_n`` is also synchronized into ``cfg_clk``, asserting at once, and
-``cfg_ack`` is held low while either domain is in reset. Slice registers are
+``cfg_ack`` is held low while either domain is in reset. The core takes a request by
+its level, so an access raised during a core reset completes once the core
+has left reset. The handshake needs ``clk`` to run while ``cfg_rst_n`` is
+asserted, with at least one ``clk`` edge between two ``cfg_clk`` edges; the
+planned clocks give five. Slice registers are
 written over the ``ctl_`` bus, which broadcasts each write of TIMEOUT_NS and
 BURST_GAP_NS to the four slices.
 
@@ -291,7 +295,9 @@ and 2 on even cycles after reset, banks 1 and 3 on odd ones. It takes the
 head of its conflict queue, or else its sweep request. A sweep request that
 has waited 64 issue slots takes the next slot. An end-of-flow record or a
 sweep is issued only when the bank's drain register will be free: empty, and
-no end-of-flow record or sweep of the bank still in the pipeline. Records of
+no end-of-flow record or sweep of the bank still in the pipeline, including
+one issued in the slot before, which has left the port register but not yet
+reached R. Records of
 one bank issue in the order in which they arrived.
 
 4.3 Bank pipeline
