@@ -514,6 +514,10 @@ no logic is added to fill it.
 
 A slice uses M1 to M6: rails on M1 and M2, straps on M5 and M6 at a 5.4 um
 pitch, the SRAMs' M4 supply pins reached from M5, and its supply pins on M6.
+The rails of strips 0 and 2 run up to 4.8 um past their outer M5 strap to the
+SRAM halos, and the record mouth draws about ten times the mean current, so
+an M3 strap pair joins the rails at each of the four long row ends (runs
+record 005). The slice's drop is 0.35% a rail.
 The top uses M1 to M7 for signals and M8 and M9 for power: straps on M5 to
 M7 at 10.8 um over the spine, M7 straps at 5.4 um over the slice row joined
 to the slices' M6 pins, and M8 and M9 straps 1.6 um wide at a 12.8 um

@@ -80,14 +80,26 @@ set pin_hor_layers   {M4}
 # Rails on M1 and M2, straps on M5 and M6. The M5 straps run over the SRAMs
 # and meet their M4 supply bars, and the M6 straps are the slice's supply
 # pins, which the top joins from M7.
+#
+# The rows of strips 0 and 2 end 3.0 to 4.8 um past their outer M5 straps,
+# and clock buffers and the record and sweep mouth sit at such ends (run
+# 005). An M3 pair over the outermost sites of each of these four row ends
+# joins the rails of its strip, so a heavy row shares its load. A pitch
+# wider than the die draws one pair an entry. The centers lie on M3 tracks
+# of the present outline and must be placed anew if the strips move. M3
+# holds no pins, so the mouths keep their slots.
 set pdn_pin_layers   {M6}
 set pdn_core_stripes {
     {M1 0.018 followpins}
     {M2 0.018 followpins}
-    {M5 0.12  0.072 5.4 0.300}
-    {M6 0.288 0.096 5.4 0.513}
+    {M3 0.090 0.054 200.0 18.981}
+    {M3 0.090 0.054 200.0 31.905}
+    {M3 0.090 0.054 200.0 121.077}
+    {M3 0.090 0.054 200.0 134.037}
+    {M5 0.12  0.072 5.4   0.300}
+    {M6 0.288 0.096 5.4   0.513}
 }
-set pdn_core_connects {{M1 M2 {}} {M2 M5 {}} {M5 M6 {}}}
+set pdn_core_connects {{M1 M2 {}} {M2 M3 {}} {M2 M5 {}} {M5 M6 {}}}
 set pdn_macro_grids {
     sram {cells fakeram_256x128 halo 1.0 stripes {} connects {{M4 M5 {}}}}
 }
@@ -161,6 +173,11 @@ set setup_margin     5.0
 set hold_margin      10.0
 set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# The last repair pads an end under this hold slack at FF with one hold
+# cell, where its setup slack at SS is over the cell's delay there.
+set eco_hold_margin     2.0
+set eco_hold_setup_cost 40.0
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -171,6 +188,8 @@ set route_adjustments {}
 set route_iterations 100
 set route_max_overflow 0
 set route_min_wns    -15.0
+# Further detailed route calls on a route that leaves violations.
+set route_more_calls 2
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -178,3 +197,17 @@ set route_min_wns    -15.0
 
 set fill_cells       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
                       FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# ----------------------------------------------------------------------------
+# IR analysis
+# ----------------------------------------------------------------------------
+
+# The slice is fed over its M6 supply pins. Its SRAMs draw 7 mW each on top
+# of their Liberty power.
+set ir_feed           pins
+set ir_feed_layer     M6
+set ir_point_step     2.0
+set ir_bump_pitch     50.0
+set ir_sram_power     0.007
+set ir_activity       0.2
+set ir_input_activity 0.5

@@ -22,4 +22,5 @@ Run   Level      Stage reached   WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um
 003c  fse_slice  final           +21.6   0       +9.1     0         0    6,802        uncommitted tree
 004a  fse_top    global route    -22.3   -937    -30.1    0         n/a  9,808        uncommitted tree
 004b  fse_top    global route    -16.3   -2,952  -1.6     0         n/a  10,062       uncommitted tree
+005   fse_slice  final           +23.2   0       +6.8     0         0    6,822        uncommitted tree
 ====  =========  ==============  ======  ======  =======  ========  ===  ===========  ================
