@@ -31,7 +31,8 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=pipeline"
+      "+test=pipeline",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/spec.rst",

@@ -63,11 +63,13 @@ module fse_slice_tb;
   // Bench state
   // --------------------------------------------------------------------------
 
+  // An entry with at >= 0 is sent in exactly that cycle
   typedef struct packed {
     record_t     rec;
     bit          stamp;
     int          offset;
     int          hold;
+    longint      at;
   } rin_entry_t;
 
   typedef struct packed {
@@ -77,6 +79,7 @@ module fse_slice_tb;
     bit          stamp;
     int          offset;
     int          hold;
+    longint      at;
   } swp_entry_t;
 
   typedef struct packed {
@@ -118,6 +121,8 @@ module fse_slice_tb;
   longint       last_vector_cycle;
   bit [29:0]    timeout;
   bit [31:0]    ts_base;
+  longint       drained_cycle[$];
+  bit [11:0]    drained_flow[$];
 
   task automatic fail(string text);
     errors++;
@@ -130,6 +135,12 @@ module fse_slice_tb;
 
   function automatic bit [11:0] flow_of(int bank, int word);
     return {word[7:0], bank[1:0], 2'b00};
+  endfunction
+
+  function automatic bit due(longint at, longint last_send, int hold);
+    if (at >= 0)
+      return cycle >= at;
+    return cycle - last_send >= hold;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -194,7 +205,9 @@ module fse_slice_tb;
     // Records
     rin_valid <= 1'b0;
     rin_data  <= {$urandom, $urandom};
-    if (live && rin_credits > 0 && rin_q.size() > 0 && cycle - rin_last_send >= rin_q[0].hold) begin
+    if (live && rin_q.size() > 0 && rin_q[0].at >= 0 && cycle > rin_q[0].at)
+      fail($sformatf("record planned for cycle %0d not sent in time", rin_q[0].at));
+    if (live && rin_credits > 0 && rin_q.size() > 0 && due(rin_q[0].at, rin_last_send, rin_q[0].hold)) begin
       r = rin_q.pop_front();
       record = r.rec;
       if (r.stamp)
@@ -212,7 +225,9 @@ module fse_slice_tb;
     swp_addr  <= 10'($urandom);
     swp_now   <= $urandom;
     swp_flush <= 1'($urandom);
-    if (live && swp_credits > 0 && swp_q.size() > 0 && cycle - swp_last_send >= swp_q[0].hold) begin
+    if (live && swp_q.size() > 0 && swp_q[0].at >= 0 && cycle > swp_q[0].at)
+      fail($sformatf("sweep planned for cycle %0d not sent in time", swp_q[0].at));
+    if (live && swp_credits > 0 && swp_q.size() > 0 && due(swp_q[0].at, swp_last_send, swp_q[0].hold)) begin
       s = swp_q.pop_front();
       if (s.stamp)
         s.now = true_ns() + s.offset;
@@ -297,6 +312,8 @@ module fse_slice_tb;
       end
     end
     board.vector(bits, 1'b1, now, 1'b1, 1'b1, cycle);
+    drained_cycle.push_back(cycle);
+    drained_flow.push_back(v.flow);
   endtask
 
   // --------------------------------------------------------------------------
@@ -312,6 +329,7 @@ module fse_slice_tb;
     e.stamp    = 1'b0;
     e.offset   = 0;
     e.hold     = hold;
+    e.at       = -1;
     rin_q.push_back(e);
   endtask
 
@@ -324,6 +342,7 @@ module fse_slice_tb;
     e.stamp    = 1'b1;
     e.offset   = offset;
     e.hold     = hold;
+    e.at       = -1;
     rin_q.push_back(e);
   endtask
 
@@ -335,6 +354,7 @@ module fse_slice_tb;
     e.stamp  = 1'b0;
     e.offset = 0;
     e.hold   = hold;
+    e.at     = -1;
     swp_q.push_back(e);
   endtask
 
@@ -346,6 +366,7 @@ module fse_slice_tb;
     e.stamp  = 1'b1;
     e.offset = offset;
     e.hold   = hold;
+    e.at     = -1;
     swp_q.push_back(e);
   endtask
 
@@ -726,6 +747,432 @@ module fse_slice_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // model_cases: counterexamples of the bank pipeline model
+  // --------------------------------------------------------------------------
+
+  // One time unit of the model stands for TIMEOUT_NS. A record or sweep
+  // reaches its bank's issue three registers after the pins: the slice
+  // input register, the input or sweep FIFO, and the conflict queue or the
+  // bank's sweep register.
+  localparam bit [31:0] CASE_UNIT    = 32'd1000;
+  localparam int        PIN_TO_ISSUE = 3;
+
+  int           on_parity[4];
+  longint       drain_latency;
+  int           next_word;
+  bit [31:0]    case_time;
+
+  function automatic bit [11:0] fresh_flow(int bank);
+    next_word++;
+    return flow_of(bank, next_word % 256);
+  endfunction
+
+  function automatic bit [31:0] fresh_time();
+    case_time += 32'd16 * CASE_UNIT;
+    return case_time;
+  endfunction
+
+  task automatic plan_record(bit [11:0] flow, bit [31:0] ts, bit [13:0] len, bit eof, longint at);
+    rin_entry_t e;
+    e.rec.flow = flow;
+    e.rec.ts   = ts;
+    e.rec.len  = len;
+    e.rec.eof  = eof;
+    e.stamp    = 1'b0;
+    e.offset   = 0;
+    e.hold     = 0;
+    e.at       = at;
+    rin_q.push_back(e);
+  endtask
+
+  task automatic plan_sweep(bit [11:0] flow, bit [31:0] now, bit flush, longint at);
+    swp_entry_t e;
+    e.addr   = flow[11:2];
+    e.now    = now;
+    e.flush  = flush;
+    e.stamp  = 1'b0;
+    e.offset = 0;
+    e.hold   = 0;
+    e.at     = at;
+    swp_q.push_back(e);
+  endtask
+
+  // First cycle at least eight ahead from which an operation of the bank
+  // issues at once (shift 0) or waits one cycle for its phase (shift 1)
+  function automatic longint slot_start(int bank, int shift);
+    longint start;
+    start = cycle + 8;
+    if (int'(start % 2) != (on_parity[bank] ^ shift))
+      start++;
+    return start;
+  endfunction
+
+  // Send cycle, on the bank's phase, of an operation sent at start
+  function automatic longint issue_of(int bank, longint start);
+    return (int'(start % 2) == on_parity[bank]) ? start : start + 1;
+  endfunction
+
+  // Cycle of the last beat of the next vector of a flow
+  task automatic drained(bit [11:0] flow, int limit, output longint when);
+    longint start;
+    int     found;
+    start = cycle;
+    found = -1;
+    forever begin
+      for (int i = 0; i < drained_flow.size(); i++)
+        if (found < 0 && drained_flow[i] == flow)
+          found = i;
+      if (found >= 0 || cycle - start > limit)
+        break;
+      @(negedge clk);
+    end
+    when = -1;
+    if (found < 0) begin
+      fail($sformatf("no vector of flow %03h within %0d cycles", flow, limit));
+      return;
+    end
+    when = drained_cycle[found];
+    drained_flow.delete(found);
+    drained_cycle.delete(found);
+  endtask
+
+  // A vector that leaves exactly when its operation held the given slot
+  task automatic expect_slot(string name, longint when, longint first, int slot);
+    if (when >= 0 && when != first + 2 * slot + drain_latency)
+      fail($sformatf("%s: vector at cycle %0d, not %0d as for issue slot %0d",
+                     name, when, first + 2 * slot + drain_latency, slot));
+  endtask
+
+  // The flush drains the flow's word, which the scoreboard checks
+  task automatic flush_out(string name, bit [11:0] flow);
+    settle(8);
+    sweep(flow[11:2], $urandom, 1'b1, 0);
+    settle(8);
+    if (board.outstanding_of(flow) != 0)
+      fail($sformatf("%s: flow %03h keeps %0d records after its flush", name, flow,
+                     board.outstanding_of(flow)));
+  endtask
+
+  // With drain credits withheld, four vectors of the other banks take
+  // every beat credit, so nothing more leaves the slice
+  task automatic use_drain_credits(int bank);
+    int waited;
+    drain_hold = 1'b1;
+    for (int i = 0; i < 4; i++)
+      send(fresh_flow((bank + 1 + i % 3) % 4), fresh_time(), 14'd64, 1'b1, 0);
+    waited = 0;
+    while (drain_outstanding < 12 && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (drain_outstanding != 12)
+      fail($sformatf("%0d drain beats outstanding, expected 12", drain_outstanding));
+  endtask
+
+  task automatic case_passed(string name, int errors_before, int instances);
+    if (errors + board.errors == errors_before)
+      $display("model case %s: passed, %0d instances", name, instances);
+    else
+      $display("model case %s: %0d errors", name, errors + board.errors - errors_before);
+  endtask
+
+  // Latency from the pins to the last drain beat, for records and sweeps
+  // sent on either cycle parity. The parity with the shorter latency is the
+  // bank's issue phase.
+  task automatic calibrate();
+    longint    record_latency[4][2];
+    longint    sweep_latency[4][2];
+    longint    at;
+    longint    when;
+    bit [11:0] flow;
+
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        flow = fresh_flow(bank);
+        at   = cycle + 8;
+        if (int'(at % 2) != parity)
+          at++;
+        plan_record(flow, fresh_time(), 14'd64, 1'b1, at);
+        drained(flow, 200, when);
+        record_latency[bank][parity] = when - at;
+        settle(8);
+
+        flow = fresh_flow(bank);
+        send(flow, fresh_time(), 14'd64, 1'b0, 0);
+        settle(8);
+        at = cycle + 8;
+        if (int'(at % 2) != parity)
+          at++;
+        plan_sweep(flow, $urandom, 1'b1, at);
+        drained(flow, 200, when);
+        sweep_latency[bank][parity] = when - at;
+        settle(8);
+      end
+    end
+
+    drain_latency = (record_latency[0][0] < record_latency[0][1]) ? record_latency[0][0] : record_latency[0][1];
+    for (int bank = 0; bank < 4; bank++) begin
+      on_parity[bank] = (record_latency[bank][0] < record_latency[bank][1]) ? 0 : 1;
+      if (record_latency[bank][1 - on_parity[bank]] != drain_latency + 1
+          || record_latency[bank][on_parity[bank]] != drain_latency)
+        fail($sformatf("bank %0d: record latencies %0d and %0d, expected %0d and one more",
+                       bank, record_latency[bank][0], record_latency[bank][1], drain_latency));
+      for (int parity = 0; parity < 2; parity++)
+        if (sweep_latency[bank][parity] != record_latency[bank][parity])
+          fail($sformatf("bank %0d parity %0d: sweep latency %0d, record latency %0d",
+                         bank, parity, sweep_latency[bank][parity], record_latency[bank][parity]));
+    end
+    if (on_parity[0] == on_parity[1] || on_parity[2] != on_parity[0] || on_parity[3] != on_parity[1])
+      fail($sformatf("issue phases %0d %0d %0d %0d: banks 0 and 2 share one, banks 1 and 3 the other",
+                     on_parity[0], on_parity[1], on_parity[2], on_parity[3]));
+    $display("model cases: banks 0 to 3 issue on cycle parity %0d %0d %0d %0d, last drain beat %0d cycles after the pins",
+             on_parity[0], on_parity[1], on_parity[2], on_parity[3], drain_latency);
+  endtask
+
+  // case bank_v1: record, sweep, record of one flow in consecutive slots at
+  // times 0, 1 and 1. The sweep misses, since the age equals the timeout,
+  // and the second record's gap is taken from the first record's time.
+  // The twin sends a flush in the sweep's place, whose vector shows that
+  // this timing gives the sweep the middle slot.
+  task automatic case_bank_v1(int bank, int shift);
+    bit [11:0] flow;
+    bit [31:0] t0;
+    longint    start;
+    longint    when;
+
+    flow  = fresh_flow(bank);
+    t0    = fresh_time();
+    start = slot_start(bank, shift);
+    plan_record(flow, t0, 14'd100, 1'b0, start);
+    plan_sweep(flow, t0 + CASE_UNIT, 1'b1, start + 1);
+    plan_record(flow, t0 + CASE_UNIT, 14'd200, 1'b0, start + 4);
+    drained(flow, 200, when);
+    expect_slot("bank_v1 twin", when, issue_of(bank, start), 1);
+    flush_out("bank_v1 twin", flow);
+
+    flow  = fresh_flow(bank);
+    t0    = fresh_time();
+    start = slot_start(bank, shift);
+    plan_record(flow, t0, 14'd100, 1'b0, start);
+    plan_sweep(flow, t0 + CASE_UNIT, 1'b0, start + 1);
+    plan_record(flow, t0 + CASE_UNIT, 14'd200, 1'b0, start + 4);
+    settle(8);
+    if (board.outstanding_of(flow) != 2)
+      fail($sformatf("bank_v1: sweep at an age equal to the timeout hit flow %03h", flow));
+    flush_out("bank_v1", flow);
+  endtask
+
+  // case bank_v2: record at time 0, then a flush of its flow in the next
+  // slot. The flush hits on the forwarded word and drains the record.
+  task automatic case_bank_v2(int bank, int shift);
+    bit [11:0] flow;
+    bit [31:0] t0;
+    longint    start;
+    longint    when;
+
+    flow  = fresh_flow(bank);
+    t0    = fresh_time();
+    start = slot_start(bank, shift);
+    plan_record(flow, t0, 14'd300, 1'b0, start);
+    plan_sweep(flow, t0, 1'b1, start + 1);
+    drained(flow, 200, when);
+    expect_slot("bank_v2", when, issue_of(bank, start), 1);
+    settle(8);
+    if (board.outstanding_of(flow) != 0)
+      fail($sformatf("bank_v2: flush behind the record left flow %03h", flow));
+  endtask
+
+  // case bank_v3: two end-of-flow records of one flow back to back. The
+  // second is at the head of its queue in the next slot but issues only
+  // once the first has left the drain register.
+  task automatic case_bank_v3(int bank, int shift);
+    bit [11:0] flow;
+    bit [31:0] t0;
+    longint    start;
+    longint    first;
+    longint    second;
+
+    flow  = fresh_flow(bank);
+    t0    = fresh_time();
+    start = slot_start(bank, shift);
+    plan_record(flow, t0, 14'd400, 1'b1, start);
+    plan_record(flow, t0, 14'd500, 1'b1, start + 1);
+    drained(flow, 200, first);
+    drained(flow, 200, second);
+    expect_slot("bank_v3", first, issue_of(bank, start), 0);
+    if (first >= 0 && second >= 0 && second - first < drain_latency - PIN_TO_ISSUE)
+      fail($sformatf("bank_v3: second end of flow drained %0d cycles after the first, before the drain register was free",
+                     second - first));
+    settle(8);
+  endtask
+
+  // case bank_v4: seven records of two flows in consecutive slots at times
+  // 1 to 7, the end of flow of flow 0 in slot 4, and no drain grant after
+  // it. Records keep issuing with the drain register full, and the end of
+  // flow and a later flush complete once credits return. The twin runs with
+  // credits and shows the end of flow in slot 4.
+  task automatic case_bank_v4(int bank, int shift);
+    bit [11:0] flow[2];
+    bit [31:0] t0;
+    longint    start;
+    longint    when;
+    longint    vectors_before;
+    int        waited;
+    int        order[7] = '{1, 0, 1, 0, 0, 1, 1};
+
+    for (int twin = 1; twin >= 0; twin--) begin
+      flow[0] = fresh_flow(bank);
+      flow[1] = fresh_flow(bank);
+      t0      = fresh_time();
+      if (!twin)
+        use_drain_credits(bank);
+      start = slot_start(bank, shift);
+      for (int slot = 0; slot < 7; slot++)
+        plan_record(flow[order[slot]], t0 + CASE_UNIT * 32'(slot + 1), 14'(64 + 100 * slot),
+                    slot == 4, start + slot);
+      if (twin) begin
+        drained(flow[0], 200, when);
+        expect_slot("bank_v4 twin", when, issue_of(bank, start), 4);
+        flush_out("bank_v4 twin", flow[1]);
+        continue;
+      end
+
+      vectors_before = vectors;
+      for (int i = 0; i < 20; i++)
+        send(flow[1], t0 + CASE_UNIT * 32'(8 + i), 14'(200 + i), 1'b0, 0);
+      waited = 0;
+      while ((rin_q.size() != 0 || rin_credits != 12) && waited < 400) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (rin_q.size() != 0 || rin_credits != 12)
+        fail("bank_v4: records stopped while the drain register was full");
+      sweep(flow[1][11:2], t0 + CASE_UNIT * 32'd28, 1'b1, 0);
+      repeat (150) @(negedge clk);
+      if (vectors != vectors_before || board.outstanding_of(flow[0]) != 3
+          || board.outstanding_of(flow[1]) != 24)
+        fail("bank_v4: a vector left without drain credits");
+      drain_hold = 1'b0;
+      settle(20);
+      if (board.outstanding_of(flow[0]) != 0 || board.outstanding_of(flow[1]) != 0)
+        fail("bank_v4: end of flow or flush not drained after the credits returned");
+    end
+  endtask
+
+  // case bank_v5: two records of one flow at time 0, two slots apart. The
+  // second forwards from W while the first writes. The twin makes the second
+  // an end of flow, whose vector shows slot 2.
+  task automatic case_bank_v5(int bank, int shift);
+    bit [11:0] flow;
+    bit [31:0] t0;
+    longint    start;
+    longint    when;
+
+    for (int twin = 1; twin >= 0; twin--) begin
+      flow  = fresh_flow(bank);
+      t0    = fresh_time();
+      start = slot_start(bank, shift);
+      plan_record(flow, t0, 14'd100, 1'b0, start);
+      plan_record(flow, t0, 14'd9000, twin == 1, start + 4);
+      if (twin) begin
+        drained(flow, 200, when);
+        expect_slot("bank_v5 twin", when, issue_of(bank, start), 2);
+        settle(8);
+      end else begin
+        settle(8);
+        if (board.outstanding_of(flow) != 2)
+          fail($sformatf("bank_v5: flow %03h holds %0d records", flow, board.outstanding_of(flow)));
+        flush_out("bank_v5", flow);
+      end
+    end
+  endtask
+
+  // case bank_v6: one end of flow on a new flow drains the word with its
+  // own record
+  task automatic case_bank_v6(int bank, int shift);
+    bit [11:0] flow;
+    longint    start;
+    longint    when;
+
+    flow  = fresh_flow(bank);
+    start = slot_start(bank, shift);
+    plan_record(flow, fresh_time(), 14'd1500, 1'b1, start);
+    drained(flow, 200, when);
+    expect_slot("bank_v6", when, issue_of(bank, start), 0);
+    settle(8);
+  endtask
+
+  // case bank_v7: the pair of bank_v3, sent while the bank's drain register
+  // is full and no credit returns, so that both wait at the head of the
+  // queue and meet the freed register in consecutive slots
+  task automatic case_bank_v7(int bank, int shift);
+    bit [11:0] flow;
+    bit [11:0] blocker;
+    bit [31:0] t0;
+    longint    start;
+    longint    freed;
+    longint    first;
+    longint    second;
+
+    use_drain_credits(bank);
+    blocker = fresh_flow(bank);
+    send(blocker, fresh_time(), 14'd64, 1'b1, 0);
+    repeat (40) @(negedge clk);
+    flow  = fresh_flow(bank);
+    t0    = fresh_time();
+    start = slot_start(bank, shift);
+    plan_record(flow, t0, 14'd400, 1'b1, start);
+    plan_record(flow, t0, 14'd500, 1'b1, start + 1);
+    repeat (100) @(negedge clk);
+    if (drain_outstanding != 12 || board.outstanding_of(flow) != 2 || board.outstanding_of(blocker) != 1)
+      fail("bank_v7: a vector left without drain credits");
+    drain_hold = 1'b0;
+    drained(blocker, 200, freed);
+    drained(flow, 200, first);
+    drained(flow, 200, second);
+    if (freed >= 0 && first >= 0 && second >= 0
+        && (first - freed < drain_latency - PIN_TO_ISSUE || second - first < drain_latency - PIN_TO_ISSUE))
+      fail($sformatf("bank_v7: vectors at cycles %0d, %0d and %0d, each end of flow before the drain register was free",
+                     freed, first, second));
+    settle(8);
+  endtask
+
+  // +case=NAME runs one case alone
+  task automatic run_model_cases();
+    string only;
+    string name;
+    int    known;
+
+    if (!$value$plusargs("case=%s", only))
+      only = "";
+    ctl_write(4'd0, CASE_UNIT);
+    drain_delay_max = 0;
+    next_word       = 0;
+    case_time       = 32'hFFF0_0000;
+    calibrate();
+
+    for (int v = 1; v <= 7; v++) begin
+      name = $sformatf("bank_v%0d", v);
+      if (only != "" && only != name)
+        continue;
+      known = errors + board.errors;
+      for (int i = 0; i < 8; i++)
+        case (v)
+          1:       case_bank_v1(i % 4, i / 4);
+          2:       case_bank_v2(i % 4, i / 4);
+          3:       case_bank_v3(i % 4, i / 4);
+          4:       case_bank_v4(i % 4, i / 4);
+          5:       case_bank_v5(i % 4, i / 4);
+          6:       case_bank_v6(i % 4, i / 4);
+          default: case_bank_v7(i % 4, i / 4);
+        endcase
+      case_passed(name, known, 8);
+    end
+
+    drain_all("model_cases");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
@@ -788,6 +1235,10 @@ module fse_slice_tb;
       "pipeline": begin
         budget = cycle + 90000;
         run_pipeline();
+      end
+      "model_cases": begin
+        budget = cycle + 60000;
+        run_model_cases();
       end
       default:
         fail($sformatf("unknown test %s", test));

@@ -115,6 +115,35 @@ module fse_tb;
   logic         req_prev;
   realtime      reset_time;
 
+  // Register port driven edge by edge
+  bit           cfg_manual = 1'b0;
+  bit           cfg_parked = 1'b0;
+  bit           cfg_step   = 1'b0;
+  realtime      clk_rise_time;
+  int           rst_clk_count;
+  int           rst_cfg_count;
+  int           cfg_rst_count;
+  bit           pad_armed;
+  int           pad_edges;
+  int           pad_length;
+  int           case_errors[7];
+  bit           access_open;
+  bit           access_started;
+  bit           access_write;
+  bit [7:0]     access_addr;
+  bit [31:0]    access_data;
+  bit           access_done;
+  bit [31:0]    access_rdata;
+  bit           access_abandoned;
+  bit [7:0]     follow_addr;
+  bit           follow_done;
+  bit [31:0]    follow_rdata;
+  bit           maybe_written;
+  bit [7:0]     maybe_address;
+  bit [31:0]    maybe_data;
+  bit [7:0]     static_addresses[6] = '{M_ADDR_ID, M_ADDR_CONTROL, M_ADDR_NS_PER_CYCLE,
+                                        M_ADDR_TIMEOUT_NS, M_ADDR_SWEEP_INTERVAL, M_ADDR_BURST_GAP_NS};
+
   // Export
   int           ready_percent;
   logic         hold_off;
@@ -193,13 +222,47 @@ module fse_tb;
     end
   end
 
+  // The free-running cfg_clk parks low while cfg_manual is set, and the
+  // handshake cases then drive its edges themselves
   initial begin
     cfg_clk = 1'b0;
     #1.313;
     forever begin
-      cfg_clk = ~cfg_clk;
+      if (cfg_manual) begin
+        cfg_parked = 1'b1;
+        wait (!cfg_manual);
+        cfg_parked = 1'b0;
+        #2.0;
+      end
+      cfg_clk = 1'b1;
+      #2.0;
+      cfg_clk = 1'b0;
       #2.0;
     end
+  end
+
+  // One cfg_clk edge after every clk edge, the closest spacing that the
+  // register port allows
+  always @(posedge clk) begin
+    clk_rise_time = $realtime;
+    if (cfg_step) begin
+      #(0.3 * period_ns);
+      cfg_clk = 1'b1;
+      #(0.15 * period_ns);
+      cfg_clk = 1'b0;
+    end
+  end
+
+  // Edges seen while each reset is asserted
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      rst_clk_count++;
+
+  always @(posedge cfg_clk) begin
+    if (rst_n === 1'b0)
+      rst_cfg_count++;
+    if (cfg_rst_n === 1'b0)
+      cfg_rst_count++;
   end
 
   // --------------------------------------------------------------------------
@@ -1276,13 +1339,367 @@ module fse_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // model_cases: sweeps against records of one flow
+  // model_cases: handshake cases, edge by edge
+  // --------------------------------------------------------------------------
+
+  // Model registers 0 and 1 stand for SWEEP_INTERVAL and TIMEOUT_NS, model
+  // data 0 for the reset value and 1 for another value
+  function automatic bit [7:0] model_address(int address);
+    return (address == 0) ? M_ADDR_SWEEP_INTERVAL : M_ADDR_TIMEOUT_NS;
+  endfunction
+
+  function automatic bit [31:0] model_data(int address, int data);
+    if (data == 0)
+      return (address == 0) ? M_SWEEP_RESET : M_TIMEOUT_RESET;
+    return (address == 0) ? 32'h0000_0155 : 32'h0800_0000;
+  endfunction
+
+  function automatic void split_text(string text, byte separator, ref string parts[$]);
+    int start;
+    parts.delete();
+    start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == separator) begin
+        if (i > start)
+          parts.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  // Each event after the first in one clk period moves on by 8% of the
+  // period, so that no change meets a clock edge
+  task automatic trace_step();
+    #(0.08 * period_ns);
+    if ($realtime - clk_rise_time > 0.45 * period_ns)
+      fail("trace holds more events between two clk edges than the bench can place");
+  endtask
+
+  // The master's access, and a read of the other register as soon as the
+  // protocol lets the master start one
+  task automatic trace_access(bit write, bit [7:0] address, bit [31:0] data);
+    access_open      = 1'b1;
+    access_started   = 1'b1;
+    access_write     = write;
+    access_addr      = address;
+    access_data      = data;
+    access_done      = 1'b0;
+    access_abandoned = 1'b0;
+    follow_done      = 1'b0;
+    follow_addr      = (address == model_address(0)) ? model_address(1) : model_address(0);
+    fork
+      begin
+        bit [31:0] rdata;
+        bit        done;
+        cfg_access(write, address, data, rdata, done);
+        access_rdata = rdata;
+        access_done  = done;
+        if (done) begin
+          cfg_access(1'b0, follow_addr, $urandom, rdata, done);
+          follow_rdata = rdata;
+          follow_done  = done;
+        end
+        access_open = 1'b0;
+      end
+    join_none
+  endtask
+
+  // One clk edge. After initialisation the replay inserts plain clk edges
+  // where the model's initialisation ends, four edges after the release:
+  // until the first credit pulse has been seen, or as many edges as that
+  // took less the lead.
+  task automatic trace_clk(int lead);
+    int stop;
+    @(posedge clk);
+    #(0.06 * period_ns);
+    if (lead < 0 || !pad_armed)
+      return;
+    pad_edges++;
+    if (pad_edges != 4)
+      return;
+    pad_armed = 1'b0;
+    stop      = (pad_length > 0) ? pad_length - lead : 4000;
+    while (pad_edges < stop && !(pad_length == 0 && first_credit_cycle >= 0)) begin
+      @(posedge clk);
+      #(0.06 * period_ns);
+      pad_edges++;
+    end
+    if (pad_length == 0)
+      pad_length = pad_edges;
+    if (first_credit_cycle < 0 && lead == 0)
+      fail($sformatf("no credit pulse %0d clk edges after the release", pad_edges));
+  endtask
+
+  task automatic trace_play(string name, string trace, int lead);
+    string events[$];
+    string words[$];
+    int    count;
+    int    address;
+    int    data;
+    int    first_flag;
+
+    split_text(trace, ",", events);
+    foreach (events[e]) begin
+      split_text(events[e], " ", words);
+      note($sformatf("%s event %0d: %s", name, e, events[e]));
+      first_flag = 0;
+      case (words[0])
+        "clk": begin
+          count      = 1;
+          first_flag = 1;
+          if (words.size() == 2 && words[1].substr(0, 0) == "x") begin
+            count      = words[1].substr(1, words[1].len() - 1).atoi();
+            first_flag = 2;
+          end
+          repeat (count)
+            trace_clk(lead);
+        end
+        "cfg": begin
+          // A master that starts at this edge raises cfg_req after it, so
+          // the front end sees the request at the next edge
+          cfg_clk = 1'b1;
+          #(0.08 * period_ns);
+          cfg_clk = 1'b0;
+          first_flag = 1;
+          if (words.size() >= 4 && words[1] == "read" && words[2] == "addr") begin
+            address = words[3].atoi();
+            trace_access(1'b0, model_address(address), 32'($urandom));
+            first_flag = 4;
+          end else if (words.size() >= 6 && words[1] == "write" && words[2] == "addr" && words[4] == "data") begin
+            address = words[3].atoi();
+            data    = words[5].atoi();
+            trace_access(1'b1, model_address(address), model_data(address, data));
+            first_flag = 6;
+          end
+          #(0.01 * period_ns);
+          if (first_flag > 1 && cfg_req !== 1'b1)
+            fail($sformatf("%s: the master could not raise cfg_req at event %0d", name, e));
+          trace_step();
+        end
+        "rst_n": begin
+          if (words.size() == 2 && words[1] == "low") begin
+            core_reset_assert();
+            rst_clk_count = 0;
+            rst_cfg_count = 0;
+            pad_armed     = 1'b0;
+            first_flag    = 2;
+          end else if (words.size() == 2 && words[1] == "high") begin
+            rst_n         = 1'b1;
+            release_cycle = cycle;
+            pad_armed     = 1'b1;
+            pad_edges     = 0;
+            first_flag    = 2;
+          end
+          trace_step();
+        end
+        "cfg_rst_n": begin
+          if (words.size() == 2 && words[1] == "high") begin
+            cfg_rst_n  = 1'b1;
+            first_flag = 2;
+          end else if (words.size() == 4 && words[1] == "low" && words[3] == "abandons)") begin
+            if (access_open) begin
+              access_abandoned = 1'b1;
+              if (access_write) begin
+                maybe_written = 1'b1;
+                maybe_address = access_addr;
+                maybe_data    = access_data;
+              end
+            end
+            cfg_reset_assert();
+            cfg_rst_count = 0;
+            first_flag    = 4;
+          end else if (words.size() == 5 && words[1] == "low" && words[3] == "keeps") begin
+            reset_time    = $realtime;
+            cfg_rst_n     = 1'b0;
+            cfg_rst_count = 0;
+            first_flag    = 5;
+          end
+          trace_step();
+        end
+        default: ;
+      endcase
+      if (first_flag == 0)
+        fail($sformatf("%s: event '%s' not understood", name, events[e]));
+      for (int w = first_flag; w < words.size(); w++)
+        $display("%s: %s at event %0d is not reproduced, the simulator has no metastability",
+                 name, words[w], e);
+    end
+  endtask
+
+  // A completed access returns the model's data, and the read behind it
+  // its own register's. An abandoned write may or may not have been
+  // performed.
+  task automatic trace_check(string name);
+    int        waited;
+    bit [31:0] data;
+
+    waited = 0;
+    while (access_open && waited < 8000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (access_open)
+      fail($sformatf("%s: the access did not complete", name));
+    if (access_started && !access_abandoned) begin
+      if (!access_done || !follow_done)
+        fail($sformatf("%s: an access ended without cfg_ack", name));
+      if (access_write) begin
+        regs.write(access_addr, access_data);
+        if (access_rdata != access_data)
+          fail($sformatf("%s: write of %08h returned %08h", name, access_data, access_rdata));
+      end else if (access_rdata != regs.read(access_addr)
+                   && !(maybe_written && access_addr == maybe_address && access_rdata == maybe_data)) begin
+        fail($sformatf("%s: read of %02h returned %08h, expected %08h", name, access_addr,
+                       access_rdata, regs.read(access_addr)));
+      end
+      if (follow_rdata != regs.read(follow_addr))
+        fail($sformatf("%s: read of %02h right behind returned %08h, expected %08h", name,
+                       follow_addr, follow_rdata, regs.read(follow_addr)));
+    end
+    if (maybe_written) begin
+      reg_read(maybe_address, data);
+      if (data != regs.read(maybe_address) && data != maybe_data)
+        fail($sformatf("%s: abandoned write left %08h at %02h", name, data, maybe_address));
+      regs.write(maybe_address, data);
+      maybe_written = 1'b0;
+    end
+    foreach (static_addresses[i])
+      reg_check(static_addresses[i]);
+  endtask
+
+  // One handshake case: power-up with both resets asserted, then the trace
+  // edge by edge, then one cfg_clk edge per clk edge until the resets have
+  // lasted their minimum, initialisation has ended and the access has
+  // completed. Every port's credits then carry a record and return.
+  task automatic handshake_case(string name, string trace, int lead);
+    feeding = 1'b0;
+    wait (cfg_req === 1'b0 && cfg_ack === 1'b0);
+    cfg_manual = 1'b1;
+    wait (cfg_parked);
+    @(posedge clk);
+    #(0.06 * period_ns);
+
+    access_open      = 1'b0;
+    access_started   = 1'b0;
+    access_abandoned = 1'b0;
+    maybe_written    = 1'b0;
+    pad_armed        = 1'b0;
+    core_reset_assert();
+    cfg_reset_assert();
+    rst_clk_count = 0;
+    rst_cfg_count = 0;
+    cfg_rst_count = 0;
+    trace_step();
+    trace_play(name, trace, lead);
+
+    cfg_step = 1'b1;
+    if (rst_n === 1'b0) begin
+      while (rst_clk_count < 16 || rst_cfg_count < 4)
+        @(posedge clk);
+      #(0.2 * period_ns);
+      rst_n         = 1'b1;
+      release_cycle = cycle;
+    end
+    if (cfg_rst_n === 1'b0) begin
+      while (cfg_rst_count < 4)
+        @(posedge clk);
+      #(0.2 * period_ns);
+      cfg_rst_n = 1'b1;
+    end
+    wait_init();
+    trace_check(name);
+    for (int n = 0; n < 8; n++)
+      for (int i = 0; i < 8; i++)
+        port_q[n].push_back(entry(flow_addr(n % 4, i % 4, 200 + n), 14'd64, 1'b0, 0, 0));
+    credits_home();
+    cfg_step = 1'b0;
+    @(posedge clk);
+    cfg_manual = 1'b0;
+    wait (!cfg_parked);
+  endtask
+
+  // The traces as the model wrote them, each as given and then after
+  // initialisation. The design's latencies differ from the model's by a
+  // few edges, so the form after initialisation is played with five
+  // lengths of the inserted edges, ending at the edge after the first
+  // credit pulse and at each of the four edges before it.
+  task automatic run_handshake_cases();
+    string only;
+    string name;
+    string trace;
+    string form;
+    int    known;
+
+    if (!$value$plusargs("case=%s", only))
+      only = "";
+    pad_length = 0;
+    for (int lead = -1; lead <= 4; lead++) begin
+      for (int v = 1; v <= 6; v++) begin
+        name = $sformatf("handshake_v%0d", v);
+        if (only != "" && only != name)
+          continue;
+        case (v)
+          // case handshake_v1: a read is acknowledged, then rst_n asserts
+          // before the next cfg_clk edge
+          1: trace = {"clk x12, cfg, clk x1, cfg, clk x1, cfg, clk x1, cfg, clk x1, rst_n high, ",
+                      "cfg_rst_n high, cfg, clk x1, cfg read addr 0, clk x1, cfg, clk x3, cfg, clk x1, ",
+                      "cfg, clk x1, cfg, clk x1, rst_n low, cfg"};
+          // case handshake_v2: a write is taken, then cfg_rst_n asserts
+          // while the master keeps its request
+          2: trace = {"clk x12, cfg, clk x1, cfg, clk x1, cfg, clk x1, cfg, clk x1, rst_n high, ",
+                      "cfg_rst_n high, cfg, clk x1, cfg write addr 0 data 1, clk x1, cfg, clk x2, ",
+                      "cfg_rst_n low (master keeps cfg_req), clk x1"};
+          // case handshake_v3: a read completes and the master may start
+          // again while the acknowledge falls
+          3: trace = {"clk x12, cfg, clk x1, cfg, clk x1, cfg, clk x1, cfg, clk x1, rst_n high, ",
+                      "cfg_rst_n high, cfg, clk x1, cfg read addr 0, clk x1, cfg, clk x3, cfg, clk x1, ",
+                      "cfg, clk x1, cfg, clk x1, cfg, clk x1, cfg, clk x1, cfg"};
+          // case handshake_v4: an abandoned write, then a read raised
+          // while rst_n is asserted, which must complete after it
+          4: trace = {"clk x5, cfg, clk x1, cfg, clk x1, cfg, clk x1, cfg, clk x1, cfg_rst_n high, ",
+                      "cfg, clk x1, cfg write addr 0 data 1, clk x1, cfg, clk x1, ",
+                      "cfg_rst_n low (master abandons), cfg, clk x1, cfg, clk x1, cfg, clk x1, cfg, ",
+                      "clk x1, rst_n high, rst_n low, clk x9, cfg_rst_n high, cfg read addr 0 cfg-rst-late"};
+          // case handshake_v5: rst_n asserts again shortly after its
+          // release; no port may get more than 8 credits
+          5: trace = {"clk x13, cfg, clk x1, cfg, clk x1, cfg, clk x1, cfg, rst_n high, clk x5, ",
+                      "rst_n low, clk x1"};
+          // case handshake_v6: rst_n asserts again while credits return;
+          // every port must regain its 8 credits
+          default:
+             trace = {"clk x13, cfg, clk x1, cfg, clk x1, cfg, clk x1, cfg, rst_n high, clk x9, ",
+                      "rst_n low, cfg_rst_n high, cfg"};
+        endcase
+        // The release of rst_n in case 4 is undone before any clk edge, so
+        // its form after initialisation would repeat it
+        if (lead >= 0 && v == 4)
+          continue;
+        if (lead <= 0)
+          case_errors[v] = errors + board.errors + sink_errors;
+        handshake_case(name, trace, lead);
+        if (lead == -1 || lead == 4) begin
+          form  = (lead < 0) ? "as given" : "after initialisation, five alignments";
+          known = errors + board.errors + sink_errors - case_errors[v];
+          if (known == 0)
+            $display("model case %s (%s): passed", name, form);
+          else
+            $display("model case %s (%s): %0d errors", name, form, known);
+        end
+      end
+    end
+    if (only == "" || only == "handshake_v1")
+      $display("model cases: initialisation took %0d clk edges from the release to the first credit pulse",
+               pad_length);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // model_cases: the handshake cases, then sweeps against records of one flow
   // --------------------------------------------------------------------------
 
   // Each bank carries one flow whose records lag now by less than the
   // timeout, at one, two and three slots apart, so that sweep misses and
   // flush hits fall one and two slots ahead of a record of the flow
   task automatic run_model_cases();
+    run_handshake_cases();
     reg_write(M_ADDR_TIMEOUT_NS, 32'd2000);
     reg_write(M_ADDR_SWEEP_INTERVAL, 32'd1);
     feeding = 1'b1;
@@ -1543,7 +1960,7 @@ module fse_tb;
       "axis_backpressure": begin budget = cycle + 40000;  run_axis_backpressure(); end
       "resets":            begin budget = cycle + 40000;  run_resets();            end
       "reset_cfg_cycles":  begin budget = cycle + 100000; run_reset_cfg_cycles();  end
-      "model_cases":       begin budget = cycle + 40000;  run_model_cases();       end
+      "model_cases":       begin budget = cycle + 60000;  run_model_cases();       end
       "registers":         begin budget = cycle + 40000;  run_registers();         end
       default:
         fail($sformatf("unknown test %s", test));
