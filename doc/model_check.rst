@@ -422,6 +422,14 @@ run, except bank run 4 and handshake run 4, which need four threads to end
 within five minutes. Their traces can differ between runs (the handshake one
 did, by one clk edge in two places), and any of them serves as the case.
 
+The bank cases run in the slice bench's ``model_cases`` run, on every bank
+and from both issue phases, with each operation sent in the planned cycle.
+The handshake cases run at the start of the top bench's ``model_cases``
+run, replayed edge by edge and again with the design's initialisation time
+inserted where the model's ends. Only the second end of flow of cases 3 and
+7 cannot meet its slot, because the design holds it back until the drain
+register is free, as the specification says.
+
 5 Running
 ---------
 
