@@ -13,14 +13,18 @@ KLAYOUT     ?= klayout
 FLOW_DIR    := flow
 RTL_DIR     ?= rtl
 SDC_DIR     ?= constraints
-SDC         ?= $(SDC_DIR)/$(LEVEL).sdc
+# A sub-make of another level inherits the exported constraints of the
+# first, so they follow the level unless given on the command line.
+ifneq ($(origin SDC),command line)
+SDC         := $(SDC_DIR)/$(LEVEL).sdc
+endif
 CLOCK_GATING ?= 1
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 .PHONY: FORCE flow synth floorplan pdn scan_swap global_place scan_stitch place check \
         cts setup hold groute droute antenna fill eco final gds views handoff pictures \
-        signoff model test clean
+        gate ir signoff model test clean
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -97,11 +101,13 @@ export SLOW_MACRO_LIBS FAST_MACRO_LIBS TYPICAL_MACRO_LIBS
 # A stage's stamp holds the sums of its inputs and settings. It is rewritten
 # only when they change, so a stage reruns on new content, never on a date.
 # Of the level's settings, only the sections that a stage reads count.
+stamp_text = { md5sum $(sort $($(1)_INPUTS)); echo '$(strip $($(1)_SETTINGS))'; \
+	$(if $($(1)_SECTIONS),$(call vars_sections,$($(1)_SECTIONS)) | md5sum;) }
+
 define stamp_rule
 $(OUT)/$(1)/inputs.md5: $($(1)_INPUTS) $(if $($(1)_SECTIONS),$(VARS)) FORCE
 	@mkdir -p $$(@D)
-	@{ md5sum $(sort $($(1)_INPUTS)); echo '$(strip $($(1)_SETTINGS))'; \
-	   $(if $($(1)_SECTIONS),$$(call vars_sections,$($(1)_SECTIONS)) | md5sum;) } > $$@.new
+	@$$(call stamp_text,$(1)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; \
 	 else mv $$@.new $$@; echo "$(LEVEL) $(1): inputs changed"; fi
 endef
@@ -109,7 +115,7 @@ endef
 LAYOUT_COMMON  := $(FLOW_DIR)/common.tcl $(SDC)
 
 vars_sections = awk -v want='$(1)' 'BEGIN { n = split(want, list, " "); for (i = 1; i <= n; i++) keep[list[i]] = 1 } \
-	/^\# -+$$/ { ruled = 1; next } ruled && /^\# / { section = substr($$0, 3); ruled = 0; next } \
+	/^\# -+$$/ { ruled = 1; next } ruled && /^\# / { section = substr($$0, 3); gsub(/ /, "_", section); ruled = 0; next } \
 	{ ruled = 0 } keep[section]' $(VARS)
 
 # ----------------------------------------------------------------------------
@@ -147,15 +153,15 @@ scan_swap_SECTIONS    := Kit Scan
 global_place_SECTIONS := Kit Placement
 scan_stitch_SECTIONS  := Kit Scan
 place_SECTIONS        := Kit Placement
-cts_SECTIONS          := Kit Clock tree
+cts_SECTIONS          := Kit Clock_tree
 setup_SECTIONS        := Kit Repair
-hold_SECTIONS         := Kit Repair
-groute_SECTIONS       := Kit Routing
+hold_SECTIONS         := Kit Clock_tree Repair
+groute_SECTIONS       := Kit Clock_tree Repair Routing
 droute_SECTIONS       := Kit Routing
 antenna_SECTIONS      := Kit Routing
 fill_SECTIONS         := Kit Fill
-eco_SECTIONS          := Kit Repair Routing Fill
-final_SECTIONS        := Kit
+eco_SECTIONS          := Kit Clock_tree Repair Routing Fill
+final_SECTIONS        := Kit Clock_tree
 
 LAYOUT_STAGES := floorplan pdn scan_swap global_place scan_stitch place $(LATE_STAGES)
 
@@ -182,7 +188,9 @@ GDS_FILES := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LR]_220121a.gds) \
 LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS       := $(OUT)/final.gds
 
-export GDS_FILES LAYER_MAP
+BLOCK_GDS := $(MACRO_GDS)
+
+export GDS_FILES LAYER_MAP BLOCK_GDS
 
 $(GDS): $(OUT)/final/final.odb $(FLOW_DIR)/gds.py $(MACRO_GDS)
 	mkdir -p $(OUT)/gds
@@ -198,8 +206,6 @@ $(OUT)/final.def: $(OUT)/final/final.odb
 
 $(OUT)/synth.v: $(OUT)/synth/$(LEVEL).v
 	cp $< $@
-
-handoff: $(GDS) $(OUT)/final.def $(OUT)/synth.v $(if $(filter fse_slice,$(LEVEL)),$(VIEWS))
 
 # A partition's abstract, and one timing view a corner, each corner in a
 # session of its own so that no view takes another corner's delays.
@@ -217,6 +223,10 @@ $(OUT)/views/$(LEVEL)_$(view_name_$(corner)).lib: $(OUT)/final/final.odb $(FLOW_
 	$$(call layout_run,$(FLOW_DIR)/views.tcl,$(OUT)/views,$(corner))))
 
 views: $(VIEWS)
+
+# A partition hands off its views with its layout; the views are defined
+# above, since make expands a rule's prerequisites where it reads them.
+handoff: $(GDS) $(OUT)/final.def $(OUT)/synth.v $(if $(filter fse_slice,$(LEVEL)),$(VIEWS))
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -242,7 +252,9 @@ pictures: $(foreach stage,$(PICTURE_STAGES),$(OUT)/pictures/$(stage).png)
 # Floorplan and scan check
 # ----------------------------------------------------------------------------
 
-CHECK_DEF ?= $(OUT)/place/place.def
+ifneq ($(origin CHECK_DEF),command line)
+CHECK_DEF := $(OUT)/place/place.def
+endif
 
 export CHECK_DEF
 
@@ -250,12 +262,52 @@ check: $(CHECK_DEF) $(FLOW_DIR)/check_floorplan.tcl $(VARS)
 	$(call layout_check,$(FLOW_DIR)/check_floorplan.tcl,$(OUT)/check,check_floorplan)
 
 # ----------------------------------------------------------------------------
+# IR drop
+# ----------------------------------------------------------------------------
+
+# Static drop of the final layout at the typical corner. The top takes each
+# slice's power from the slice's own analysis, and writes its bump feed
+# points in the sign-off configuration's format (ir/sources.toml).
+IR_BLOCK_POWER := $(BUILD)/fse_slice/ir/power.txt
+
+export IR_BLOCK_POWER
+
+$(OUT)/ir/power.txt: $(OUT)/final/final.odb $(FLOW_DIR)/ir.tcl $(VARS) $(LAYOUT_COMMON) \
+                     $(if $(filter fse_top,$(LEVEL)),$(IR_BLOCK_POWER))
+	$(call layout_run,$(FLOW_DIR)/ir.tcl,$(OUT)/ir)
+
+ir: $(OUT)/ir/power.txt
+
+# ----------------------------------------------------------------------------
+# Flow gate
+# ----------------------------------------------------------------------------
+
+# The gate judges the furthest stage whose database is current. Each
+# stage's stamp is written afresh beside its own, without building
+# anything, and a stage counts only where the two agree.
+GATE_STAGES  := synth $(LAYOUT_STAGES)
+GATE_PENDING ?= signoff/pending
+GATE_LAST    ?=
+
+export GATE_STAGES GATE_PENDING GATE_LAST
+
+gate:
+	@$(foreach stage,$(GATE_STAGES),if [ -d $(OUT)/$(stage) ]; then \
+	  $(call stamp_text,$(stage)) > $(OUT)/$(stage)/inputs.md5.now 2> /dev/null; fi;)
+	$(call layout_check,$(FLOW_DIR)/check_flow.tcl,$(OUT)/gate,check_flow)
+
+# ----------------------------------------------------------------------------
 # Both levels
 # ----------------------------------------------------------------------------
 
+# The slice goes to its views and the top as far as its entry conditions
+# let it, and each level is then gated. A top that stops early is judged
+# at the stage it reached, where its open rows must list what is missing.
 flow:
-	$(MAKE) place check LEVEL=fse_slice
-	$(MAKE) place check LEVEL=fse_top
+	$(MAKE) handoff LEVEL=fse_slice
+	$(MAKE) gate LEVEL=fse_slice
+	$(MAKE) handoff LEVEL=fse_top || echo "fse_top: stopped before the hand-off"
+	$(MAKE) gate LEVEL=fse_top
 
 # ----------------------------------------------------------------------------
 # Later stages
@@ -268,3 +320,204 @@ clean:
 	rm -rf $(OUT)
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# Checks that the sign-off command doesn't make. They write only below
+# CHECK_BUILD, and fail where a netlist, SPEF or DEF they need is missing.
+# CHECK_STAGE names a stage before final for a level that has not reached
+# it: its netlist and estimated parasitics are exported first.
+CHECK_BUILD ?= build/equiv
+CHECK_OUT   := $(CHECK_BUILD)/$(LEVEL)
+CHECK_STAGE ?= final
+
+ifeq ($(CHECK_STAGE),final)
+CHECK_NETLIST    ?= $(OUT)/final/$(LEVEL).v
+CHECK_SPEF       ?= $(OUT)/final/$(LEVEL).spef
+CHECK_PARASITICS := extracted
+CHECK_EXPORT     :=
+else
+CHECK_NETLIST    ?= $(CHECK_OUT)/stage/$(LEVEL).v
+CHECK_SPEF       ?= $(CHECK_OUT)/stage/$(LEVEL).spef
+CHECK_PARASITICS := estimated at $(CHECK_STAGE)
+CHECK_EXPORT     := $(CHECK_OUT)/stage/$(LEVEL).v
+endif
+
+.PHONY: stage-export equiv equiv-synth equiv-final equiv-fault flat-timing vt-share \
+        clock-report def-pins
+
+# The flow's own files are never prerequisites here, so that no check
+# starts a flow step: a stamp holds their sums instead, as the stages' do.
+# $(1) stamp, $(2) files, $(3) what is missing
+define own_stamp
+	@mkdir -p $(dir $(1))
+	@for file in $(2); do test -f $$file || { echo "fail: no $(3) $$file"; exit 1; }; done
+	@md5sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+endef
+
+# Stage export
+$(CHECK_OUT)/stage/inputs.md5: FORCE
+	$(call own_stamp,$@,$(OUT)/$(CHECK_STAGE)/$(CHECK_STAGE).odb $(FLOW_DIR)/stage_export.tcl,database of $(LEVEL) at $(CHECK_STAGE):)
+
+$(CHECK_OUT)/stage/$(LEVEL).v: export EXPORT_STAGE   := $(CHECK_STAGE)
+$(CHECK_OUT)/stage/$(LEVEL).v: export EXPORT_NETLIST := $(CHECK_OUT)/stage/$(LEVEL).v
+$(CHECK_OUT)/stage/$(LEVEL).v: export EXPORT_SPEF    := $(CHECK_OUT)/stage/$(LEVEL).spef
+$(CHECK_OUT)/stage/$(LEVEL).v: $(CHECK_OUT)/stage/inputs.md5
+	$(call layout_run,$(FLOW_DIR)/stage_export.tcl,$(CHECK_OUT)/stage)
+
+stage-export: $(CHECK_EXPORT)
+
+# Equivalence of the synthesized and the last netlist with the RTL. The
+# slice is a box at the top, compared at its pins. Scan is held off and
+# its outputs are not compared, since the RTL ties them low.
+EQUIV_SYNTH      ?= $(OUT)/synth/$(LEVEL).v
+EQUIV_FINAL      ?= $(CHECK_NETLIST)
+EQUIV_LIBS       := $(SLOW_LIBS) $(SRAM_LIB)
+EQUIV_HINTS      := $(CHECK_OUT)/rerun/hints
+EQUIV_HOLD       := scan_en: 0
+EQUIV_SCAN_OUT   := scan_out
+EQUIV_FAULT_CELL ?= AO21x1_ASAP7_75t_L
+EQUIV_FAULT_PINS ?= A1 B
+equiv_clocks_fse_slice := clk
+equiv_clocks_fse_top   := clk cfg_clk
+EQUIV_CLOCKS     := $(equiv_clocks_$(LEVEL))
+
+$(CHECK_OUT)/rerun/inputs.md5: FORCE
+	$(call own_stamp,$@,$(EQUIV_SYNTH) $(synth_INPUTS) $(MACRO_LIBS) $(TOOLS_DIR)/equiv_synth.tcl,synthesis output or input of $(LEVEL):)
+
+$(EQUIV_HINTS)/hints.lec: $(CHECK_OUT)/rerun/inputs.md5
+	$(call equiv_hints_run,$(LEVEL),$(CHECK_OUT)/rerun,$(RTL_FILES),$(BLACKBOXES),$(SDC),$(EQUIV_SYNTH))
+
+$(CHECK_OUT)/ref/full.v: $(RTL_FILES) $(TOOLS_DIR)/tools.mk
+	$(call equiv_ref_run,$(LEVEL),$@,$(RTL_FILES),$(BLACKBOXES),)
+
+$(CHECK_OUT)/ref/scan_off.v: $(RTL_FILES) $(TOOLS_DIR)/tools.mk
+	$(call equiv_ref_run,$(LEVEL),$@,$(RTL_FILES),$(BLACKBOXES),$(EQUIV_SCAN_OUT))
+
+equiv-synth: $(CHECK_OUT)/ref/full.v $(EQUIV_HINTS)/hints.lec
+	$(call equiv_check_run,$(LEVEL),$(CHECK_OUT)/synth,$(CHECK_OUT)/ref/full.v,$(EQUIV_SYNTH),$(EQUIV_HINTS),$(EQUIV_CLOCKS),,,0)
+
+equiv-final: $(CHECK_OUT)/ref/scan_off.v $(EQUIV_HINTS)/hints.lec $(CHECK_EXPORT)
+	@test -f $(EQUIV_FINAL) || { echo "fail equiv $(LEVEL) $(CHECK_STAGE): no netlist $(EQUIV_FINAL)"; exit 1; }
+	$(call equiv_check_run,$(LEVEL),$(CHECK_OUT)/$(CHECK_STAGE),$(CHECK_OUT)/ref/scan_off.v,$(EQUIV_FINAL),$(EQUIV_HINTS),$(EQUIV_CLOCKS),$(EQUIV_HOLD),$(EQUIV_SCAN_OUT),0)
+
+equiv: equiv-synth equiv-final
+
+# The last netlist with two inputs of one gate swapped must fail.
+equiv-fault: $(CHECK_OUT)/ref/scan_off.v $(EQUIV_HINTS)/hints.lec $(CHECK_EXPORT)
+	python3 $(FLOW_DIR)/netlist_swap_pins.py $(EQUIV_FINAL) $(CHECK_OUT)/fault.v $(EQUIV_FAULT_CELL) $(EQUIV_FAULT_PINS)
+	$(call equiv_check_run,$(LEVEL),$(CHECK_OUT)/fault,$(CHECK_OUT)/ref/scan_off.v,$(CHECK_OUT)/fault.v,$(EQUIV_HINTS),$(EQUIV_CLOCKS),$(EQUIV_HOLD),$(EQUIV_SCAN_OUT),1)
+
+# Flat timing of the top with every slice's netlist and SPEF, in each mode
+# at SS and FF. A negative slack fails unless signoff/pending lists
+# flat.fse_top.setup or flat.fse_top.hold.
+FLAT_MODES     := func shift
+FLAT_CORNERS   := slow fast
+FLAT_BLOCK_OUT ?= $(BUILD)/fse_slice
+FLAT_RUNS      := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
+
+flat-timing-%: export FLAT_TOP            := fse_top
+flat-timing-%: export FLAT_BLOCK          := fse_slice
+flat-timing-%: export FLAT_TOP_NETLIST    := $(CHECK_NETLIST)
+flat-timing-%: export FLAT_TOP_SPEF       := $(CHECK_SPEF)
+flat-timing-%: export FLAT_TOP_PARASITICS := $(CHECK_PARASITICS)
+flat-timing-%: export FLAT_BLOCK_NETLIST  := $(FLAT_BLOCK_OUT)/final/fse_slice.v
+flat-timing-%: export FLAT_BLOCK_SPEF     := $(FLAT_BLOCK_OUT)/final/fse_slice.spef
+flat-timing-%: export FLAT_MACRO_LIBS     := $(SRAM_LIB)
+flat-timing-%: export FLAT_SDC            := $(SDC)
+flat-timing-%: export FLAT_PENDING        := signoff/pending
+
+define flat_rule
+flat-timing-$(1)-$(2): export SIGNOFF_MODE := $(1)
+flat-timing-$(1)-$(2): export FLAT_CORNER  := $(2)
+flat-timing-$(1)-$(2): $(CHECK_EXPORT)
+	@test "$(LEVEL)" = fse_top || { echo "fail flat: the flat run times the top, give LEVEL=fse_top"; exit 1; }
+	$$(call layout_check,$(FLOW_DIR)/flat_timing.tcl,$(CHECK_BUILD)/flat/$(1)_$(2),flat_timing)
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,$(mode),$(corner)))))
+
+flat-timing:
+	$(MAKE) --no-print-directory -k $(FLAT_RUNS)
+
+# SLVT share of the level's standard cells.
+VT_SLVT_LIMIT := 35
+
+vt-share: $(CHECK_EXPORT)
+	@test -f $(CHECK_NETLIST) || { echo "fail vt $(LEVEL): no netlist $(CHECK_NETLIST)"; exit 1; }
+	python3 $(FLOW_DIR)/check_vt_share.py $(CHECK_NETLIST) $(LEVEL) $(VT_SLVT_LIMIT)
+
+# Insertion delay and skew of the level's clocks at SS and FF. Registers
+# on port paths are reported against the mean, which the top must hold
+# within 30 ps; the figure is reported, not judged.
+CLOCK_CORNERS    := slow fast
+CLOCK_PORT_LIMIT := 30
+
+clock-report-%: export CLOCK_NETLIST    := $(CHECK_NETLIST)
+clock-report-%: export CLOCK_SPEF       := $(CHECK_SPEF)
+clock-report-%: export CLOCK_PARASITICS := $(CHECK_PARASITICS)
+clock-report-%: export CLOCK_PORT_LIMIT := $(CLOCK_PORT_LIMIT)
+
+define clock_rule
+clock-report-$(1): export CLOCK_CORNER := $(1)
+clock-report-$(1): $(CHECK_EXPORT)
+	$$(call layout_check,$(FLOW_DIR)/clock_report.tcl,$(CHECK_OUT)/clocks_$(1),clock_report)
+endef
+$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_rule,$(corner))))
+
+clock-report:
+	$(MAKE) --no-print-directory -k $(foreach corner,$(CLOCK_CORNERS),clock-report-$(corner))
+
+# Outline and pins of a revision's DEF against the base's.
+DEF_BASE  ?= $(OUT)/final.def
+DEF_OTHER ?=
+
+def-pins:
+	@test -n "$(DEF_OTHER)" || { echo "fail def_pins: name the DEF to compare as DEF_OTHER"; exit 1; }
+	@test -f $(DEF_BASE) || { echo "fail def_pins: no DEF $(DEF_BASE)"; exit 1; }
+	@test -f $(DEF_OTHER) || { echo "fail def_pins: no DEF $(DEF_OTHER)"; exit 1; }
+	python3 $(FLOW_DIR)/compare_def_pins.py $(DEF_BASE) $(DEF_OTHER)
+
+# Four-state check of the top's control outputs after reset, on the RTL,
+# with the kit cells that the RTL instantiates modelled from Liberty
+VERIF_BUILD ?= $(BUILD)/verif
+XCHECK_OUT  := $(VERIF_BUILD)/xcheck
+
+.PHONY: xcheck scan-shift
+
+$(XCHECK_OUT)/cells.v: $(RTL_FILES) tests/cell_models.py
+	mkdir -p $(@D)
+	grep -ho '[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' $(RTL_FILES) | sort -u > $(@D)/cells.txt
+	python3 tests/cell_models.py $(addprefix --lib ,$(TYPICAL_LIBS)) --cells $(@D)/cells.txt --output $@
+
+xcheck: $(XCHECK_OUT)/cells.v
+	$(call sim_run,fse_xcheck_tb,$(RTL_FILES) tb/fakeram_256x128.sv $< model/fse_model.sv \
+	  tb/fse_xcheck_tb.sv,$(XCHECK_OUT)/xcheck.log)
+
+# Scan shift through every chain of the level's placed netlist. At the top,
+# each slice instance holds the slice's placed netlist and its chains.
+SCAN_DEF          ?= $(OUT)/place/place.def
+SCAN_CHAINS       ?= $(OUT)/scan_stitch/chains.tsv
+SCAN_BLOCK_DEF    ?= $(BUILD)/fse_slice/place/place.def
+SCAN_BLOCK_CHAINS ?= $(BUILD)/fse_slice/scan_stitch/chains.tsv
+SCAN_OUT          := $(VERIF_BUILD)/scan_$(LEVEL)
+
+ifeq ($(LEVEL),fse_top)
+SCAN_INPUTS := $(SCAN_DEF) $(SCAN_CHAINS) $(SCAN_BLOCK_DEF) $(SCAN_BLOCK_CHAINS)
+SCAN_BLOCK  := --block-def $(SCAN_BLOCK_DEF) --block-chains $(SCAN_BLOCK_CHAINS) \
+               --block-instances u_slice0,u_slice1,u_slice2,u_slice3
+else
+SCAN_INPUTS := $(SCAN_DEF) $(SCAN_CHAINS)
+SCAN_BLOCK  :=
+endif
+
+scan-shift:
+	@for file in $(SCAN_INPUTS); do test -f $$file || { echo "fail scan-shift: no $$file"; exit 1; }; done
+	python3 tests/scan_shift.py --def $(SCAN_DEF) --chains $(SCAN_CHAINS) $(SCAN_BLOCK) \
+	  $(addprefix --lib ,$(TYPICAL_LIBS)) --macro-lef $(SRAM_LEF) --out $(SCAN_OUT)
+	python3 tests/cell_models.py $(addprefix --lib ,$(TYPICAL_LIBS)) --cells $(SCAN_OUT)/cells.txt \
+	  --output $(SCAN_OUT)/cells.v
+	$(call sim_run,scan_shift_tb,$(SCAN_OUT)/cells.v $(SCAN_OUT)/netlist.v tb/fakeram_256x128.sv \
+	  $(SCAN_OUT)/scan_shift_tb.sv,$(SCAN_OUT)/scan_shift.log,$(SIM_NETLIST_OPTIONS))

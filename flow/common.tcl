@@ -195,3 +195,220 @@ proc std_cell_area {} {
     }
     return $area
 }
+
+# ----------------------------------------------------------------------------
+# Clock arrivals
+# ----------------------------------------------------------------------------
+
+# Rising clock arrival at a pin, midway between early and late.
+proc clock_pin_arrival {pin {corner ""}} {
+    set scene [expr {$corner eq "" ? {} : [list -scene $corner]}]
+    with_output_to_variable text {report_arrival {*}$scene -digits 3 $pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc mean_pin_arrival {pins {corner ""}} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [clock_pin_arrival $pin $corner]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# A block's insertion delay at its clock pin, midway between the earliest
+# and the latest of its timing view at one corner.
+proc block_view_latency {master corner} {
+    array set suffix {slow ss fast ff typical tt}
+    set kind [string toupper $corner]
+    foreach lib $::env(${kind}_MACRO_LIBS) {
+        if {[file tail $lib] ne "${master}_$suffix($corner).lib"} {
+            continue
+        }
+        set text [read [set file [open $lib]]]
+        close $file
+        set pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([-0-9.]+)}
+        foreach kind {min max} {
+            if {![regexp [string map [list KIND $kind] $pattern] $text -> value($kind)]} {
+                error "$lib: no ${kind}_clock_tree_path"
+            }
+        }
+        return [expr {($value(min) + $value(max)) / 2.0}]
+    }
+    error "no $corner timing view of $master"
+}
+
+# The registers that a net reaches through repeaters alone: its drivers
+# (upstream) or its loads.
+proc registers_on_net {net upstream {skip NULL}} {
+    set found {}
+    set seen {}
+    set todo [list $net]
+    while {[llength $todo] > 0} {
+        set todo [lassign $todo net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set cell [$iterm getInst]
+            if {$cell eq $skip || ($upstream && ![$iterm isOutputSignal])
+                || (!$upstream && ![$iterm isInputSignal])} {
+                continue
+            }
+            set master [$cell getMaster]
+            if {[$master isSequential]} {
+                set clock [get_pins -quiet [$cell getName]/CLK]
+                if {[llength $clock] > 0} {
+                    dict set found [$cell getName] $clock
+                }
+            } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+                foreach pin [$cell getITerms] {
+                    set next [$pin getNet]
+                    if {$next ne "NULL" && [$next getSigType] eq "SIGNAL"
+                        && (($upstream && [$pin isInputSignal]) || (!$upstream && [$pin isOutputSignal]))} {
+                        lappend todo $next
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# The registers of the top on a block's links, scan aside.
+proc link_register_clock_pins {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $pin eq $::sram_clock_pin
+            || [string match scan* $pin]} {
+            continue
+        }
+        set found [dict merge $found [registers_on_net $net [$iterm isInputSignal] $inst]]
+    }
+    return [dict values $found]
+}
+
+# The registers on clk at the top's ports, scan aside.
+proc port_register_clock_pins {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match scan* [$bterm getName]]} {
+            continue
+        }
+        set found [dict merge $found [registers_on_net $net [expr {[$bterm getIoType] eq "OUTPUT"}]]]
+    }
+    set corner [expr {[llength $::corners] > 1 ? [lindex $::corners 0] : ""}]
+    set pins {}
+    foreach pin [dict values $found] {
+        if {![catch {clock_pin_arrival $pin $corner}]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Clock balance of the top: the registers' mean, the lead of the port
+# flops, and for each block the arrival at its registers, by its view,
+# against the top's registers on its links.
+proc report_clock_balance {stage} {
+    set corners [expr {[llength $::corners] > 1 ? $::corners : [list ""]}]
+    set report [open $::stage_dir/$stage.clock_balance.rpt w]
+    foreach corner $corners {
+        set view_corner [expr {$corner eq "" ? [lindex $::corners 0] : $corner}]
+        set mean [mean_clock_arrival clk {*}[expr {$corner eq "" ? {} : [list $corner]}]]
+        puts $report "corner $view_corner: register mean [format %.1f $mean] ps"
+        puts "figure $stage clock_mean_$view_corner [format %.1f $mean]"
+        # The record input flops lead on purpose and are reported apart.
+        set led {}
+        if {[info exists ::port_flops]} {
+            set led [lmap pin [get_pins -hierarchical $::port_flops/CLK] {get_full_name $pin}]
+        }
+        set worst_port 0.0
+        set counted 0
+        foreach pin [port_register_clock_pin_list] {
+            if {[get_full_name $pin] in $led} {
+                continue
+            }
+            set worst_port [expr {max($worst_port, abs([clock_pin_arrival $pin $corner] - $mean))}]
+            incr counted
+        }
+        puts $report [format "  port registers $counted, farthest from the mean %.1f" $worst_port]
+        puts "figure $stage port_register_offset_worst_$view_corner [format %.1f $worst_port]"
+        if {[info exists ::port_flops]} {
+            set port_mean [mean_pin_arrival [get_pins -hierarchical $::port_flops/CLK] $corner]
+            puts $report [format "  port flops %8.1f  lead %6.1f" $port_mean [expr {$mean - $port_mean}]]
+            puts "figure $stage port_flop_lead_$view_corner [format %.1f [expr {$mean - $port_mean}]]"
+        }
+        if {![info exists ::block_master]} {
+            continue
+        }
+        set inside [block_view_latency $::block_master $view_corner]
+        set worst 0.0
+        puts $report [format "  %-10s %8s %8s %10s %10s %8s" block pin inside registers links offset]
+        foreach inst [insts_of_master $::block_master] {
+            set name [$inst getName]
+            set pin_at [clock_pin_arrival [get_pins $name/$::sram_clock_pin] $corner]
+            set links [mean_pin_arrival [link_register_clock_pin_list $inst] $corner]
+            set offset [expr {$pin_at + $inside - $links}]
+            set worst [expr {max($worst, abs($offset))}]
+            puts $report [format "  %-10s %8.1f %8.1f %10.1f %10.1f %8.1f" $name $pin_at $inside \
+                              [expr {$pin_at + $inside}] $links $offset]
+        }
+        puts "figure $stage link_offset_worst_$view_corner [format %.1f $worst]"
+    }
+    close $report
+}
+
+proc link_register_clock_pin_list {inst} {
+    global link_pins_of
+    set name [$inst getName]
+    if {![info exists link_pins_of($name)]} {
+        set link_pins_of($name) [link_register_clock_pins $inst]
+    }
+    return $link_pins_of($name)
+}
+
+# Buffers go in front of each block's clock pin while the block's
+# registers, by its view, come earlier than the top's registers on its
+# links by more than half a buffer's delay.
+proc balance_block_clocks {stage corner estimate} {
+    set inside [block_view_latency $::block_master $corner]
+    set scene  [expr {[llength $::corners] > 1 ? $corner : ""}]
+    set report [open $::stage_dir/$stage.block_clock.rpt w]
+    puts $report [format "%-10s %8s %8s %10s %10s %8s" block pin inside registers links buffers]
+    foreach inst [insts_of_master $::block_master] {
+        set name  [$inst getName]
+        set pin   [get_pins $name/$::sram_clock_pin]
+        set links [link_register_clock_pin_list $inst]
+        set buffers 0
+        while 1 {
+            set pin_at  [clock_pin_arrival $pin $scene]
+            set link_at [mean_pin_arrival $links $scene]
+            set gap [expr {$link_at - $pin_at - $inside}]
+            if {$gap < $::block_clock_step / 2.0 || $buffers >= 4} {
+                break
+            }
+            insert_buffer -buffer_cell $::block_clock_buffer -load_pins $pin \
+                -buffer_name ${name}_${stage}_clock_delay -net_name ${name}_${stage}_clock_delay
+            incr buffers
+            {*}$estimate
+        }
+        puts $report [format "%-10s %8.1f %8.1f %10.1f %10.1f %8d" $name $pin_at $inside \
+                          [expr {$pin_at + $inside}] $link_at $buffers]
+        puts "figure $stage ${name}_clock_buffers $buffers"
+    }
+    close $report
+}
+
+proc port_register_clock_pin_list {} {
+    if {![info exists ::port_register_pins]} {
+        set ::port_register_pins [port_register_clock_pins]
+    }
+    return $::port_register_pins
+}

@@ -36,8 +36,27 @@ foreach sram [insts_of_master $sram_master] {
 # Tree
 # ----------------------------------------------------------------------------
 
+# The first flops behind the record pins are clocked ahead of the rest.
+# Their port budget counts from the registers' mean arrival with no
+# common-path credit, so hold at FF needs about 50 ps of padding, which
+# costs about twice that at SS. A lead of L at SS lowers that padding by
+# about 0.65 L at FF and the setup budget by about 0.95 L, a net gain of
+# about 0.4 L at SS.
+set skew_args {}
+if {[info exists port_flops]} {
+    foreach cell [get_cells -hierarchical $port_flops] {
+        set master [get_property [get_lib_cells -of_objects $cell] name]
+        regsub {_[A-Z]+$} $master _$port_flop_vt twin
+        if {$twin ne $master} {
+            replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+        }
+    }
+    set_clock_latency [expr {-$port_flop_lead}] [get_pins -hierarchical $port_flops/CLK]
+    set skew_args -latency_as_skew
+}
+
 clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
-    -max_skew $cts_max_skew -no_inverters
+    -max_skew $cts_max_skew -no_inverters {*}$skew_args
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
@@ -151,48 +170,9 @@ puts "figure cts sram_lead_worst_error [format %.1f $worst_error]"
 # its view, so the block's registers come early by about half the spread
 # of its tree. Each block pin gets buffers in front of it until the mean
 # of the view's earliest and latest delay lands on the mean of the top's
-# own registers.
-proc view_latency {master} {
-    foreach lib $::env(SLOW_MACRO_LIBS) {
-        if {[file tail $lib] ne "${master}_ss.lib"} {
-            continue
-        }
-        set text [read [set file [open $lib]]]
-        close $file
-        set pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([-0-9.]+)}
-        foreach kind {min max} {
-            if {![regexp [string map [list KIND $kind] $pattern] $text -> value($kind)]} {
-                error "$lib: no ${kind}_clock_tree_path"
-            }
-        }
-        return [expr {($value(min) + $value(max)) / 2.0}]
-    }
-    error "no slow timing view of $master"
-}
-
+# registers on that block's links.
 if {[info exists block_master]} {
-    set block_latency [view_latency $block_master]
-    set top_mean [mean_clock_arrival clk]
-    set report [open $stage_dir/block_clock.rpt w]
-    puts $report [format "%-10s %8s %8s %8s %8s %6s" block pin inside registers top buffers]
-    foreach inst [insts_of_master $block_master] {
-        set name [$inst getName]
-        set buffers 0
-        while 1 {
-            set at [rise_arrival [get_pins $name/$sram_clock_pin]]
-            set gap [expr {$top_mean - $at - $block_latency}]
-            if {$gap < $block_clock_step / 2.0 || $buffers >= 4} {
-                break
-            }
-            insert_buffer -buffer_cell $block_clock_buffer -load_pins [get_pins $name/$sram_clock_pin] \
-                -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
-            incr buffers
-            estimate_parasitics -placement
-        }
-        puts $report [format "%-10s %8.1f %8.1f %8.1f %8.1f %6d" $name $at $block_latency \
-                          [expr {$at + $block_latency}] $top_mean $buffers]
-    }
-    close $report
+    balance_block_clocks cts slow {estimate_parasitics -placement}
 }
 
 # ----------------------------------------------------------------------------
@@ -207,6 +187,7 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 report_clock_latency > $stage_dir/cts.latency.rpt
 report_stage_timing cts
+report_clock_balance cts
 puts "figure cts register_mean_arrival [format %.1f [mean_clock_arrival clk]]"
 
 save_stage cts

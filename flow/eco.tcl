@@ -13,40 +13,12 @@ set block [ord::get_db_block]
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules -for_timing
 
-# ----------------------------------------------------------------------------
-# Hold misses at the fast corner
-# ----------------------------------------------------------------------------
-
-set misses [find_timing_paths -path_delay min -corner fast -slack_max 0.0 \
-                -group_path_count 1000 -endpoint_path_count 1]
-set setup_misses [find_timing_paths -path_delay max -corner slow -slack_max 0.0 \
-                      -group_path_count 1000 -endpoint_path_count 1]
-puts "figure eco hold_misses [llength $misses]"
-puts "figure eco setup_misses [llength $setup_misses]"
-
-# Each endpoint that misses hold gets a hold cell in front of its pin, on
-# a net of its own; only the new cells move, and only the touched nets are
-# routed again.
-if {[llength $misses] == 0} {
-    puts "eco: nothing to do"
-} else {
-    remove_fillers
-    unset_dont_use [get_lib_cells $hold_cells]
-    set touched {}
-    set count 0
-    foreach path $misses {
-        set pin [get_property $path endpoint]
-        set net [get_nets -of_objects $pin]
-        lappend touched [get_full_name $net]
-        insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin \
-            -buffer_name eco_hold_$count -net_name eco_hold_net_$count
-        incr count
-    }
-    puts "figure eco hold_cells $count"
-
+# New cells are placed with every other cell held, and only the nets whose
+# pins changed are routed again.
+proc place_new_cells {pattern} {
     set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![string match $pattern [$inst getName]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -55,25 +27,214 @@ if {[llength $misses] == 0} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+}
 
+proc route_again {nets report} {
+    set block [ord::get_db_block]
     global_route -start_incremental
-    foreach name $touched {
+    foreach name [lsort -unique $nets] {
         set net [$block findNet $name]
         if {$net ne "NULL" && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
     global_route -end_incremental
-    detailed_route -output_drc $stage_dir/eco.drc.rpt -verbose 1
-    puts "figure eco violations [detailed_route_num_drvs]"
+    detailed_route -output_drc $report -verbose 1
+    return [detailed_route_num_drvs]
+}
 
+set round 0
+set violations ""
+
+# ----------------------------------------------------------------------------
+# Block clocks on extracted wires
+# ----------------------------------------------------------------------------
+
+# The estimates of the global route make the top's deep branches slower
+# than extraction finds them, so the blocks' registers came up to 40 ps
+# late against their link registers. Each block pin loses or gains delay
+# buffers, as many as its offset holds whole buffer delays.
+if {[info exists block_master]} {
+    set inside  [block_view_latency $block_master slow]
+    set touched {}
+    set report [open $stage_dir/eco.block_clock.rpt w]
+    puts $report [format "%-10s %8s %10s %8s %8s %8s" block registers links offset buffer change]
+    foreach inst [insts_of_master $block_master] {
+        set name  [$inst getName]
+        set pin   [get_pins $name/$sram_clock_pin]
+        set links [link_register_clock_pin_list $inst]
+        set pin_at [clock_pin_arrival $pin slow]
+        set offset [expr {$pin_at + $inside - [mean_pin_arrival $links slow]}]
+
+        # The delay buffers in front of the pin, nearest first.
+        set chain {}
+        set net [[$inst findITerm $sram_clock_pin] getNet]
+        while 1 {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] && [string match *clock_delay* [[$iterm getInst] getName]]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq ""} {
+                break
+            }
+            lappend chain $driver
+            set net [[$driver findITerm A] getNet]
+        }
+        set step $block_clock_step
+        if {[llength $chain] > 0} {
+            set first [get_pins [[lindex $chain end] getName]/A]
+            set step [expr {($pin_at - [clock_pin_arrival $first slow]) / [llength $chain]}]
+        }
+        set change [expr {int(round($offset / $step))}]
+        set change [expr {max(-2, min($change, [llength $chain]))}]
+        if {$change > 0} {
+            remove_buffers [get_cells [lmap driver [lrange $chain 0 [expr {$change - 1}]] {$driver getName}]]
+        } elseif {$change < 0} {
+            for {set count 0} {$count < -$change} {incr count} {
+                insert_buffer -buffer_cell $block_clock_buffer -load_pins $pin \
+                    -buffer_name ${name}_eco_clock_delay -net_name ${name}_eco_clock_delay
+            }
+        }
+        if {$change != 0} {
+            set net [[$inst findITerm $sram_clock_pin] getNet]
+            lappend touched [$net getName]
+            while 1 {
+                set driver ""
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                    }
+                }
+                if {$driver eq "" || ![string match *clock_delay* [$driver getName]]} {
+                    break
+                }
+                set net [[$driver findITerm A] getNet]
+                lappend touched [$net getName]
+            }
+        }
+        puts $report [format "%-10s %8.1f %10.1f %8.1f %8.1f %8d" $name [expr {$pin_at + $inside}] \
+                          [mean_pin_arrival $links slow] $offset $step [expr {-$change}]]
+        puts "figure eco ${name}_clock_buffers [expr {-$change}]"
+    }
+    close $report
+
+    if {[llength $touched] > 0} {
+        remove_fillers
+        place_new_cells *eco_clock_delay*
+        set violations [route_again $touched $stage_dir/eco_clock.drc.rpt]
+        puts "figure eco clock_violations $violations"
+        filler_placement $fill_cells
+        global_connect
+        check_placement
+        extract_parasitics -ext_model_file $rules -for_timing
+        incr round
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Record input flops
+# ----------------------------------------------------------------------------
+
+# Repair sizes the record input flops back to LVT for area; they take their
+# SLVT twin again, whose pins and outline are the same, so no wire moves.
+if {[info exists port_flops]} {
+    set swapped 0
+    foreach cell [get_cells -hierarchical $port_flops] {
+        set master [get_property [get_lib_cells -of_objects $cell] name]
+        regsub {_[A-Z]+$} $master _$port_flop_vt twin
+        if {$twin ne $master} {
+            replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+            incr swapped
+        }
+    }
+    puts "figure eco port_flops_swapped $swapped"
+    if {$swapped > 0} {
+        extract_parasitics -ext_model_file $rules -for_timing
+        incr round
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Hold misses at the fast corner
+# ----------------------------------------------------------------------------
+
+# Each end under the margin gets one hold cell in front of its pin, on a
+# net of its own: the smallest whose delay at FF covers the miss, else the
+# largest that its setup slack at SS can pay for. Rounds go on while ends
+# still miss and cells were added.
+proc setup_slack {pin} {
+    set paths [find_timing_paths -path_delay max -corner slow -to $pin]
+    return [expr {[llength $paths] > 0 ? [get_property [lindex $paths 0] slack] : ""}]
+}
+
+set padded 0
+set skipped 0
+for {set hold_round 1} {$hold_round <= $eco_hold_rounds} {incr hold_round} {
+    set misses [find_timing_paths -path_delay min -corner fast -slack_max $eco_hold_margin \
+                    -group_path_count 1000 -endpoint_path_count 1]
+    puts "figure eco hold_misses_round_$hold_round [llength $misses]"
+    if {[llength $misses] == 0} {
+        break
+    }
+    remove_fillers
+    unset_dont_use [get_lib_cells [dict keys $eco_hold_cells]]
+    set touched {}
+    set added 0
+    set skipped 0
+    foreach path $misses {
+        set pin  [get_property $path endpoint]
+        set need [expr {$eco_hold_margin - [get_property $path slack]}]
+        set room [setup_slack $pin]
+        set choice ""
+        if {$room ne ""} {
+            dict for {cell cost} $eco_hold_cells {
+                lassign $cost gain price
+                if {$price <= $room} {
+                    set choice $cell
+                    if {$gain >= $need} {
+                        break
+                    }
+                }
+            }
+        }
+        if {$choice eq ""} {
+            incr skipped
+            continue
+        }
+        lappend touched [get_full_name [get_nets -of_objects $pin]]
+        insert_buffer -buffer_cell $choice -load_pins $pin \
+            -buffer_name eco_hold_$padded -net_name eco_hold_net_$padded
+        incr padded
+        incr added
+    }
+    puts "figure eco hold_cells_round_$hold_round $added"
+    if {$added > 0} {
+        place_new_cells eco_hold_*
+        set violations [route_again $touched $stage_dir/eco.drc.rpt]
+        puts "figure eco violations $violations"
+        incr round
+    }
     filler_placement $fill_cells
     global_connect
     check_placement
+    extract_parasitics -ext_model_file $rules -for_timing
+    if {$added == 0} {
+        break
+    }
+}
+puts "figure eco hold_cells $padded"
+puts "figure eco hold_skipped_for_setup $skipped"
 
+if {$round > 0} {
     extract_parasitics -ext_model_file $rules -for_timing
     report_stage_timing eco
-
+    if {[info exists block_master]} {
+        report_clock_balance eco
+    }
+} else {
+    puts "eco: nothing to do"
 }
 
 save_stage eco

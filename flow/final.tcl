@@ -28,6 +28,7 @@ write_sdc $stage_dir/$level.sdc
 # ----------------------------------------------------------------------------
 
 report_stage_timing final
+report_clock_balance final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/final.drv.rpt
 report_clock_latency -corner slow > $stage_dir/final.latency_ss.rpt
 report_clock_latency -corner fast > $stage_dir/final.latency_ff.rpt

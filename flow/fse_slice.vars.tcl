@@ -173,10 +173,18 @@ set setup_margin     5.0
 set hold_margin      10.0
 set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-# The last repair pads an end under this hold slack at FF with one hold
-# cell, where its setup slack at SS is over the cell's delay there.
+# The last repair pads each end under this hold slack at FF with one hold
+# cell a round. Each cell has its delay at FF (early) and at SS (late) on
+# the routed wires, about 1.4 times the tables' at a light load; the SLVT
+# ones give the most delay at FF for their delay at SS.
 set eco_hold_margin     2.0
-set eco_hold_setup_cost 40.0
+set eco_hold_rounds     2
+set eco_hold_cells {
+    HB1xp67_ASAP7_75t_SL {11.3 28.4}
+    HB2xp67_ASAP7_75t_SL {17.1 40.9}
+    HB3xp67_ASAP7_75t_SL {22.9 53.8}
+    HB4xp67_ASAP7_75t_SL {28.7 68.0}
+}
 
 # ----------------------------------------------------------------------------
 # Routing

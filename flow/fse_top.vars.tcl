@@ -93,16 +93,19 @@ set pin_hor_layers   {M4 M6}
 
 # A dense M8 and M9 mesh of wide straps carries the current of the slice
 # row down to M7 straps over each slice, which meet the slices' M6 pins.
-# The spine's cells reach the mesh through M5, M6 and M7 straps.
+# The spine's cells reach the mesh through M5, M6 and M7 straps. The
+# pitches are those that brought the drop near its share at the bumps
+# (runs record 007): M5 to M7 at 5.4 um, and M8 and M9 at the widest
+# strap the rules allow, 2.0 um on a 6.4 um pitch.
 set pdn_pin_layers   {M9}
 set pdn_core_stripes {
     {M1 0.018 followpins}
     {M2 0.018 followpins}
-    {M5 0.12  0.072 10.8 0.300}
-    {M6 0.288 0.096 10.8 0.513}
-    {M7 0.544 0.128 10.8 1.000}
-    {M8 1.6   1.6   12.8 2.000}
-    {M9 1.6   1.6   12.8 2.000}
+    {M5 0.12  0.072 5.4  0.300}
+    {M6 0.288 0.096 5.4  0.513}
+    {M7 0.544 0.128 5.4  1.000}
+    {M8 2.0   1.2   6.4  1.000}
+    {M9 2.0   1.2   6.4  1.000}
 }
 set pdn_core_connects {
     {M1 M2 {}} {M2 M5 {}} {M5 M6 {}} {M6 M7 {0.078 0.078}} {M7 M8 {}} {M8 M9 {0.114 0.114}}
@@ -131,13 +134,40 @@ set sram_group_regexp {^(u_vector_buffer)\.}
 set block_clock_buffer BUFx8_ASAP7_75t_L
 set block_clock_step 20.0
 
+# The record input flops lead the registers' mean by this much at SS
+# (about half of it at FF), within the 30 ps that port registers may stand
+# off the mean (runs record 006). They take the SLVT flop, whose setup at
+# SS and hold at FF are each a few ps shorter.
+set port_flops       {gen_port*.u_record_port.in_*_q*}
+set port_flop_lead   24.0
+set port_flop_vt     SL
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
 set setup_margin     5.0
 set hold_margin      10.0
+# Hold padding on the record inputs costs about twice its delay at SS, so
+# they get theirs on the routed clock alone, with a small margin.
+# Extraction then finds their lead about 20 ps (SS) shorter than the global
+# route's estimate, and the last repair pads what that leaves (runs record
+# 006).
+set port_hold_margin 3.0
 set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# The last repair pads each end under this hold slack at FF with one hold
+# cell a round. Each cell has its delay at FF (early) and at SS (late) on
+# the routed wires, about 1.4 times the tables' at a light load; the SLVT
+# ones give the most delay at FF for their delay at SS.
+set eco_hold_margin     2.0
+set eco_hold_rounds     2
+set eco_hold_cells {
+    HB1xp67_ASAP7_75t_SL {11.3 28.4}
+    HB2xp67_ASAP7_75t_SL {17.1 40.9}
+    HB3xp67_ASAP7_75t_SL {22.9 53.8}
+    HB4xp67_ASAP7_75t_SL {28.7 68.0}
+}
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -147,6 +177,8 @@ set route_adjustments {}
 set route_iterations 100
 set route_max_overflow 0
 set route_min_wns    -15.0
+# Further detailed route calls on a route that leaves violations.
+set route_more_calls 2
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -197,3 +229,18 @@ set check_max_channel      12.0
 set check_top_layer        M7
 set check_top_supply_layer M9
 set check_max_enable_fanout 48
+
+# ----------------------------------------------------------------------------
+# IR analysis
+# ----------------------------------------------------------------------------
+
+# Bumps of each rail on a 50 um grid, the rails offset by half a pitch,
+# each a 16 um pad whose feed points lie on the M9 straps under it.
+set ir_feed           bumps
+set ir_feed_layer     M9
+set ir_point_step     2.0
+set ir_bump_pitch     50.0
+set ir_bump_size      16.0
+set ir_sram_power     0.007
+set ir_activity       0.2
+set ir_input_activity 0.5

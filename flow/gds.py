@@ -30,11 +30,14 @@ top = layout.top_cell()
 # and filled from the kit's layouts, and a hardened block from its own
 # GDS, so every cell stays an instance. The vias of the DEF keep their
 # shapes, and a macro with no layout (the SRAM) stays empty.
-replaced = set()
+blocks = os.environ.get("BLOCK_GDS", "").split()
+kit = set()
 for path in os.environ["GDS_FILES"].split():
-    library = pya.Layout()
-    library.read(path)
-    replaced.update(cell.name for cell in library.each_cell())
+    if path not in blocks:
+        library = pya.Layout()
+        library.read(path)
+        kit.update(cell.name for cell in library.each_cell())
+replaced = set(kit)
 for path in os.environ["MACRO_LEFS"].split():
     with open(path) as lef:
         replaced.update(line.split()[1] for line in lef if line.startswith("MACRO "))
@@ -44,10 +47,27 @@ for cell in layout.each_cell():
         cell.clear_shapes()
         cell.clear_insts()
 
+# A block's own GDS holds its via cells under the names that its DEF gave
+# them, which the top's DEF may give to other vias. They take the block's
+# name as a prefix, so that reading it replaces only the block, the kit's
+# cells and the macros.
 gds_options = pya.LoadLayoutOptions()
 gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for path in os.environ["GDS_FILES"].split():
-    layout.read(path, gds_options)
+    if path in blocks:
+        block = pya.Layout()
+        block.read(path)
+        block_top = block.top_cell().name
+        for cell in block.each_cell():
+            if cell.name not in replaced:
+                cell.name = block_top + "_" + cell.name
+        renamed = os.path.join(os.path.dirname(os.environ["GDS_OUT"]), "gds", block_top + "_renamed.gds")
+        block.write(renamed)
+        layout.read(renamed, gds_options)
+        os.remove(renamed)
+        print("figure gds block %s instances %d" % (block_top, layout.cell(block_top).child_instances()))
+    else:
+        layout.read(path, gds_options)
 
 # The reads add the libraries' other cells as extra top cells: only the
 # design's own tree is kept.

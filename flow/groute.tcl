@@ -49,10 +49,26 @@ estimate_parasitics -global_routing
 report_stage_timing groute_clock
 
 global_route -start_incremental
+
+# On the routed trunks the top's deep branches slow down more than the
+# trunks to the block pins, so each block is balanced again against its
+# link registers.
+if {[info exists block_master]} {
+    balance_block_clocks groute slow {estimate_parasitics -global_routing}
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
+if {[info exists port_flops]} {
+    set port_inputs [get_pins -hierarchical $port_flops/D]
+    set_false_path -hold -to $port_inputs
+    repair_timing -hold -hold_margin $hold_margin
+    unset_path_exceptions -hold -to $port_inputs
+    repair_timing -hold -hold_margin $port_hold_margin
+} else {
+    repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 tee -variable route_text [list global_route -end_incremental \
     -congestion_report_file $stage_dir/congestion.rpt -allow_congestion]
@@ -62,5 +78,6 @@ write_guides $stage_dir/groute.guide
 
 estimate_parasitics -global_routing
 report_stage_timing groute
+report_clock_balance groute
 
 save_stage groute

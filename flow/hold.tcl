@@ -13,6 +13,12 @@ set ::SDC_SCAN_EN_FREE 1
 load_stage setup {slow fast}
 set_false_path -from [get_ports $scan_enable]
 
+# The record inputs get their hold padding at the global route, on the
+# routed clock (groute.tcl).
+if {[info exists port_flops]} {
+    set_false_path -hold -to [get_pins -hierarchical $port_flops/D]
+}
+
 # The hold buffers of the kit give more delay for their area than plain
 # buffers, which the general list bars.
 unset_dont_use [get_lib_cells $hold_cells]

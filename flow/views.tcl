@@ -14,7 +14,38 @@ array set view_name {slow ss typical tt fast ff}
 if {$view eq "abstract"} {
     read_libraries slow
     read_db $out_dir/final/final.odb
-    write_abstract_lef -bloat_occupied_layers $stage_dir/$level.lef
+    write_abstract_lef -bloat_occupied_layers $stage_dir/$level.lef.full
+
+    # The blockages of the layers in use are grown past the die by a
+    # spacing, which on the pin layer closes the way into every pin from
+    # outside. On M3 to M6 they are cut back to the die; what lies beyond it
+    # there is only the ends of the supply straps, which the pins keep
+    # clear of. M1 and M2 keep theirs, since the rails run along the edge.
+    set clipped_layers {M3 M4 M5 M6}
+    set die [[ord::get_db_block] getDieArea]
+    set width  [dbu_to_um [$die xMax]]
+    set height [dbu_to_um [$die yMax]]
+    set source [open $stage_dir/$level.lef.full]
+    set target [open $stage_dir/$level.lef w]
+    set layer ""
+    set clipped 0
+    foreach line [split [read $source] \n] {
+        regexp {^\s*LAYER (\S+) ;} $line -> layer
+        if {[regexp {^(\s*RECT)\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> head x1 y1 x2 y2]
+            && $layer in $clipped_layers} {
+            set box [list [expr {max($x1, 0.0)}] [expr {max($y1, 0.0)}] \
+                         [expr {min($x2, $width)}] [expr {min($y2, $height)}]]
+            if {$box ne [list $x1 $y1 $x2 $y2]} {
+                incr clipped
+            }
+            set line "$head  [join [lmap value $box {format %.3f $value}] { }] ;"
+        }
+        puts $target $line
+    }
+    close $source
+    close $target
+    file delete $stage_dir/$level.lef.full
+    puts "figure views abstract_blockages_clipped $clipped"
 } else {
     # ------------------------------------------------------------------------
     # Timing view of one corner

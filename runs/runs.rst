@@ -23,4 +23,13 @@ Run   Level      Stage reached   WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um
 004a  fse_top    global route    -22.3   -937    -30.1    0         n/a  9,808        uncommitted tree
 004b  fse_top    global route    -16.3   -2,952  -1.6     0         n/a  10,062       uncommitted tree
 005   fse_slice  final           +23.2   0       +6.8     0         0    6,822        uncommitted tree
+006a  fse_top    final           +16.4   0       0.0      0         1    10,358       uncommitted tree
+006b  fse_top    final           +13.2   0       +0.4     0         0    10,369       uncommitted tree
+006c  fse_top    final           -1.4    -2.6    +0.2     0         0    10,466       uncommitted tree
+006d  fse_top    final           +12.0   0       -6.0     0         0    10,439       uncommitted tree
+006e  fse_top    final           +4.3    0       +0.4     0         0    10,446       uncommitted tree
 ====  =========  ==============  ======  ======  =======  ========  ===  ===========  ================
+
+Run 007 measured the static IR drop of the top with its bump feed and set
+the top's power grid, and run 008 brought up the flow gate. Their records
+carry no layout figures of their own.
