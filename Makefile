@@ -310,11 +310,10 @@ flow:
 	$(MAKE) gate LEVEL=fse_top
 
 # ----------------------------------------------------------------------------
-# Later stages
+# Model checks, outside CI
 # ----------------------------------------------------------------------------
 
-signoff model test:
-	@echo "$@: this stage has no recipe yet"; exit 1
+include model/murphi/model.mk
 
 clean:
 	rm -rf $(OUT)
@@ -521,3 +520,72 @@ scan-shift:
 	  --output $(SCAN_OUT)/cells.v
 	$(call sim_run,scan_shift_tb,$(SCAN_OUT)/cells.v $(SCAN_OUT)/netlist.v tb/fakeram_256x128.sv \
 	  $(SCAN_OUT)/scan_shift_tb.sv,$(SCAN_OUT)/scan_shift.log,$(SIM_NETLIST_OPTIONS))
+
+# ----------------------------------------------------------------------------
+# Checks of every landing and the sign-off
+# ----------------------------------------------------------------------------
+
+# Each step appends a pass or fail line to the results file and the run
+# goes on, so one landing shows every miss; ci-summary fails on any.
+CI_OUT     := $(BUILD)/ci
+CI_RESULTS := $(CI_OUT)/results.txt
+CI_JOBS    ?= 4
+
+define ci_step
+	@mkdir -p $(CI_OUT)
+	@echo "== $(1)"
+	@if $(2) > $(CI_OUT)/$(1).log 2>&1; then echo "pass $(1)" | tee -a $(CI_RESULTS); \
+	 else tail -25 $(CI_OUT)/$(1).log; echo "fail $(1)" | tee -a $(CI_RESULTS); fi
+endef
+
+.PHONY: ci ci-function ci-layout ci-netlist ci-summary
+
+ci:
+	@rm -rf $(CI_OUT)
+	$(MAKE) -j2 ci-function ci-layout
+	$(MAKE) ci-netlist
+	$(MAKE) ci-summary
+
+ci-function:
+	$(call ci_step,function_fse_slice,signoff run signoff/fse_slice.toml -j $(CI_JOBS) \
+	  --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_fse_slice)
+	$(call ci_step,function_fse_top,signoff run signoff/fse_top.toml -j $(CI_JOBS) \
+	  --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_fse_top)
+	$(call ci_step,xcheck,$(MAKE) xcheck)
+
+ci-layout:
+	$(call ci_step,flow_fse_slice,$(MAKE) handoff gate LEVEL=fse_slice THREADS=8)
+	$(call ci_step,floorplan_fse_slice,$(MAKE) check LEVEL=fse_slice)
+	$(call ci_step,early_fse_slice,signoff run signoff/fse_slice.toml -j $(CI_JOBS) \
+	  --early $(BUILD)/fse_slice/place/place.def --out $(CI_OUT)/early_fse_slice)
+	$(call ci_step,flow_fse_top,$(MAKE) handoff gate LEVEL=fse_top THREADS=8)
+	$(call ci_step,floorplan_fse_top,$(MAKE) check LEVEL=fse_top)
+	$(call ci_step,early_fse_top,signoff run signoff/fse_top.toml -j $(CI_JOBS) \
+	  --early $(BUILD)/fse_top/place/place.def --out $(CI_OUT)/early_fse_top)
+
+ci-netlist:
+	$(call ci_step,equiv_fse_slice,$(MAKE) equiv LEVEL=fse_slice THREADS=4)
+	$(call ci_step,equiv_fse_top,$(MAKE) equiv LEVEL=fse_top THREADS=4)
+	$(call ci_step,scan_fse_slice,$(MAKE) scan-shift LEVEL=fse_slice)
+	$(call ci_step,scan_fse_top,$(MAKE) scan-shift LEVEL=fse_top)
+
+ci-summary:
+	@passed=$$(grep -c '^pass' $(CI_RESULTS)); failed=$$(grep -c '^fail' $(CI_RESULTS)); \
+	 echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Every level from RTL to GDS, the sign-off command at each, then the own
+# checks that it doesn't make
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff own-checks
+
+signoff:
+	$(MAKE) flow
+	signoff run signoff/fse_slice.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/fse_top.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) own-checks
+
+own-checks:
+	$(MAKE) xcheck
+	$(MAKE) equiv scan-shift vt-share clock-report LEVEL=fse_slice
+	$(MAKE) equiv scan-shift vt-share clock-report flat-timing LEVEL=fse_top

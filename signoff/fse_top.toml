@@ -2,7 +2,7 @@
 # fse_top.toml  Sign-off configuration of the top level
 # ----------------------------------------------------------------------------
 
-include  = "signoff/fse_top.limits.toml"
+include  = ["signoff/fse_top.limits.toml", "signoff/fse_top.bumps.toml"]
 design   = "design.json"
 patience = 3
 
@@ -83,11 +83,28 @@ stage  = "layout"
 reason = "flops are swapped for scan flops and stitched into the top's 12 chains after placement; the top's scan_out bits are tied low in the RTL"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# Bits 4:0 of each record are reserved and ignored, so the input flops of
+# those bits go and their pins drive nothing.
+[[allow]]
+what   = "unread_input"
+names  = ["rec_data[4]", "rec_data[3]", "rec_data[2]", "rec_data[1]", "rec_data[0]",
+          "rec_data[68]", "rec_data[67]", "rec_data[66]", "rec_data[65]", "rec_data[64]",
+          "rec_data[132]", "rec_data[131]", "rec_data[130]", "rec_data[129]", "rec_data[128]",
+          "rec_data[196]", "rec_data[195]", "rec_data[194]", "rec_data[193]", "rec_data[192]",
+          "rec_data[260]", "rec_data[259]", "rec_data[258]", "rec_data[257]", "rec_data[256]",
+          "rec_data[324]", "rec_data[323]", "rec_data[322]", "rec_data[321]", "rec_data[320]",
+          "rec_data[388]", "rec_data[387]", "rec_data[386]", "rec_data[385]", "rec_data[384]",
+          "rec_data[452]", "rec_data[451]", "rec_data[450]", "rec_data[449]", "rec_data[448]"]
+reason = "record bits 4:0 are reserved and ignored by the block"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
-# Bump feed points (power.sources) are added here once the top's M8 and M9
-# grid exists, from the bump pattern that its script places. Until then the
-# drop is taken over the grid's own pins.
+# The chip's bumps feed the top at points on the M9 straps under each 16 um
+# pad, listed in fse_top.bumps.toml, which the IR analysis script writes.
 [power]
 workload = "test=workload"
