@@ -8,7 +8,13 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Instances/Physical" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+# Display controls need the interactive window, so the supply straps,
+# which would hide the cells, are taken out of this drawing session instead.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+        foreach wire [$net getSWires] {
+            odb::dbSWire_destroy $wire
+        }
+    }
+}
 save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_OUT)
