@@ -554,11 +554,11 @@ ci-function:
 	$(call ci_step,xcheck,$(MAKE) xcheck)
 
 ci-layout:
-	$(call ci_step,flow_fse_slice,$(MAKE) handoff gate LEVEL=fse_slice THREADS=8)
+	$(call ci_step,flow_fse_slice,$(MAKE) handoff LEVEL=fse_slice THREADS=8 && $(MAKE) gate LEVEL=fse_slice)
 	$(call ci_step,floorplan_fse_slice,$(MAKE) check LEVEL=fse_slice)
 	$(call ci_step,early_fse_slice,signoff run signoff/fse_slice.toml -j $(CI_JOBS) \
 	  --early $(BUILD)/fse_slice/place/place.def --out $(CI_OUT)/early_fse_slice)
-	$(call ci_step,flow_fse_top,$(MAKE) handoff gate LEVEL=fse_top THREADS=8)
+	$(call ci_step,flow_fse_top,$(MAKE) handoff LEVEL=fse_top THREADS=8 && $(MAKE) gate LEVEL=fse_top)
 	$(call ci_step,floorplan_fse_top,$(MAKE) check LEVEL=fse_top)
 	$(call ci_step,early_fse_top,signoff run signoff/fse_top.toml -j $(CI_JOBS) \
 	  --early $(BUILD)/fse_top/place/place.def --out $(CI_OUT)/early_fse_top)
