@@ -526,7 +526,9 @@ scan-shift:
 # ----------------------------------------------------------------------------
 
 # Each step appends a pass or fail line to the results file and the run
-# goes on, so one landing shows every miss; ci-summary fails on any.
+# goes on, so one landing shows every miss; ci-summary fails on any. The
+# floorplan check reads the final database, since the partition's
+# utilization target holds on the routed base.
 CI_OUT     := $(BUILD)/ci
 CI_RESULTS := $(CI_OUT)/results.txt
 CI_JOBS    ?= 4
@@ -555,11 +557,11 @@ ci-function:
 
 ci-layout:
 	$(call ci_step,flow_fse_slice,$(MAKE) handoff LEVEL=fse_slice THREADS=8 && $(MAKE) gate LEVEL=fse_slice)
-	$(call ci_step,floorplan_fse_slice,$(MAKE) check LEVEL=fse_slice)
+	$(call ci_step,floorplan_fse_slice,$(MAKE) check LEVEL=fse_slice CHECK_DEF=$(BUILD)/fse_slice/final/final.def)
 	$(call ci_step,early_fse_slice,signoff run signoff/fse_slice.toml -j $(CI_JOBS) \
 	  --early $(BUILD)/fse_slice/place/place.def --out $(CI_OUT)/early_fse_slice)
 	$(call ci_step,flow_fse_top,$(MAKE) handoff LEVEL=fse_top THREADS=8 && $(MAKE) gate LEVEL=fse_top)
-	$(call ci_step,floorplan_fse_top,$(MAKE) check LEVEL=fse_top)
+	$(call ci_step,floorplan_fse_top,$(MAKE) check LEVEL=fse_top CHECK_DEF=$(BUILD)/fse_top/final/final.def)
 	$(call ci_step,early_fse_top,signoff run signoff/fse_top.toml -j $(CI_JOBS) \
 	  --early $(BUILD)/fse_top/place/place.def --out $(CI_OUT)/early_fse_top)
 
