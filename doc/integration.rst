@@ -45,11 +45,11 @@ revision keeps the outline and every pin position.
 3. Clocks and resets
 ====================
 
-``clk`` and ``cfg_clk`` are asynchronous. The top's registers sit at about
-525 ps of clock latency at SS, balanced against the slices' trees, so the
-chip's tree must account for that insertion delay at the ``clk`` pin. In scan
-shift both clocks run at 10 ns with ``scan_en`` high and both resets held
-inactive.
+``clk`` and ``cfg_clk`` are asynchronous. The top's registers sit at a mean
+clock latency of 499 ps at SS and 311 ps at FF, balanced against the
+slices' trees, so the chip's tree must account for that insertion delay at
+the ``clk`` pin. In scan shift both clocks run at 10 ns with ``scan_en``
+high and both resets held inactive.
 
 The upstream flow lookup and the host DMA block must be reset by the same
 ``rst_n`` and leave reset before the block's initialisation ends

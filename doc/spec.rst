@@ -540,10 +540,15 @@ to 46 ps at SS. Hold at the SRAM inputs is checked at FF and padded where the
 lead is short. The slice's mean register clock arrival is 258 ps at SS,
 196 ps at TT and 161 ps at FF, as its timing views give it.
 
-The top's tree is balanced against the slices' insertion delay. Each slice's
-clock pin has two buffers in front of it, so that the slices' registers and
-the top's registers on each link see the same arrival, within 5 ps at SS.
-The top's registers therefore sit at about 525 ps of clock latency.
+The top's tree is balanced against the slices' insertion delay on extracted
+wires, with delay buffers ahead of each slice's clock pin, so that the
+slices' registers and the top's registers on each link see the same
+arrival, within 12.6 ps at SS (one delay buffer is about 28 ps). The top's
+registers sit at a mean latency of 499 ps at SS and 311 ps at FF. The first
+flops after the record pins are clocked about 25 ps ahead of that mean and
+padded for hold on the routed clock only, because the timer gives their paths
+no common-path credit on that latency and each picosecond of hold delay at FF
+costs about two at SS (runs record 006).
 
 12. Burst revision
 ==================
