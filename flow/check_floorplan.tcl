@@ -14,9 +14,31 @@ set die_width  [dbu_to_um [$die dx]]
 set die_height [dbu_to_um [$die dy]]
 set misses 0
 
+# A miss passes only under a row floorplan.LEVEL.NAME of the pending list,
+# and a row over an item that is met is a miss of its own.
+set pending {}
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+if {![file readable $pending_file]} {
+    puts "fail  pending list $pending_file can't be read"
+    exit 1
+}
+set file [open $pending_file]
+foreach line [split [read $file] "\n"] {
+    if {[regexp "^floorplan\\.${level}\\.(\\S+)\\s+(.*)$" $line -> name text]} {
+        dict set pending $name $text
+    }
+}
+close $file
+
 proc result {name value limit ok} {
-    if {$ok} {
+    set listed [dict exists $::pending $name]
+    if {$ok && !$listed} {
         puts "pass  $name  $value  ($limit)"
+    } elseif {$ok} {
+        puts "miss  $name  $value  ($limit), met, so its pending row must go"
+        incr ::misses
+    } elseif {$listed} {
+        puts "pending  $name  $value  ($limit): [dict get $::pending $name]"
     } else {
         puts "miss  $name  $value  ($limit)"
         incr ::misses
