@@ -144,6 +144,20 @@ module fse_slice_tb;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Design assertions
+  // --------------------------------------------------------------------------
+
+  // A run can start from any register state, and the slices' reset input
+  // comes from registers, so the design's assertions are judged only once
+  // the first core reset has held for eight cycles.
+  initial begin
+    $assertoff;
+    wait (rst_n === 1'b0);
+    repeat (8) @(posedge clk);
+    $asserton;
+  end
+
+  // --------------------------------------------------------------------------
   // Clock
   // --------------------------------------------------------------------------
 

@@ -206,6 +206,20 @@ module fse_tb;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Design assertions
+  // --------------------------------------------------------------------------
+
+  // A run can start from any register state, and the slices' reset input
+  // comes from registers, so the design's assertions are judged only once
+  // the first core reset has held for eight cycles.
+  initial begin
+    $assertoff;
+    wait (rst_n === 1'b0);
+    repeat (8) @(posedge clk);
+    $asserton;
+  end
+
+  // --------------------------------------------------------------------------
   // Clocks: cfg_clk starts on an odd phase
   // --------------------------------------------------------------------------
 
