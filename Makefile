@@ -24,7 +24,7 @@ CLOCK_GATING ?= 1
 .DELETE_ON_ERROR:
 .PHONY: FORCE flow synth floorplan pdn scan_swap global_place scan_stitch place check \
         cts setup hold groute droute antenna fill eco final gds views handoff pictures \
-        gate ir signoff model test clean
+        gate ir bumps signoff model test clean
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -277,6 +277,13 @@ $(OUT)/ir/power.txt: $(OUT)/final/final.odb $(FLOW_DIR)/ir.tcl $(VARS) $(LAYOUT_
 	$(call layout_run,$(FLOW_DIR)/ir.tcl,$(OUT)/ir)
 
 ir: $(OUT)/ir/power.txt
+
+# The top's sign-off configuration includes the bump feed points that its
+# IR analysis writes; they follow the outline and the M9 straps.
+bumps:
+	$(MAKE) ir LEVEL=fse_slice
+	$(MAKE) ir LEVEL=fse_top
+	cp $(BUILD)/fse_top/ir/sources.toml signoff/fse_top.bumps.toml
 
 # ----------------------------------------------------------------------------
 # Flow gate
@@ -583,6 +590,7 @@ SIGNOFF_JOBS ?= 8
 
 signoff:
 	$(MAKE) flow
+	$(MAKE) bumps
 	signoff run signoff/fse_slice.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/fse_top.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) own-checks

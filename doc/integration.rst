@@ -34,7 +34,7 @@ level. They select the mode by ``SIGNOFF_MODE`` (``func`` or ``shift``).
 2. Physical
 ===========
 
-The top's outline is 648.540 x 324.270 um and each slice's 153.144 x
+The top's outline is 648.216 x 324.000 um and each slice's 153.144 x
 183.870 um (specification, section 9). The top uses M1 to M7 for signals and
 M8 and M9 for power. The chip's VDD and VSS bumps are expected on a 50 um
 grid each, offset by half a pitch, with the top's M9 straps under them. The

@@ -498,10 +498,13 @@ west end of the spine and vectors leave for its east end.
 -------
 
 The top is a landscape 2:1 rectangle. The four slices stand in one row
-along the north edge, all in R0, with channels of 11.988 um between them
-(222 sites, the largest width on the site grid within 12 um). The row sets
-the width, 4 x 153.144 + 3 x 11.988 = 648.540 um, and the ratio the height,
-324.270 um, so the spine along the south is 140.4 um tall. The record pins
+along the north edge, all in R0, with channels of 11.880 um between them.
+The macro placement puts a block on the 0.048 um grid of its pin tracks, so
+the slices' pitch is the largest multiple of both that grid and the 0.054 um
+site within 153.144 + 12 um, which is 382 x 0.432 = 165.024 um. The row sets
+the width, 4 x 153.144 + 3 x 11.880 = 648.216 um, and the ratio the height,
+324.000 um (1,200 rows), so the spine along the south is 140.130 um tall.
+The record pins
 stand on the spine's west edge with the distributor behind them. The slice
 links run east along the spine to each slice's mouths. The vector buffer's
 three SRAMs stand at the spine's east end, beside the AXI4-Stream pins on the
@@ -519,9 +522,9 @@ SRAM halos, and the record mouth draws about ten times the mean current, so
 an M3 strap pair joins the rails at each of the four long row ends (runs
 record 005). The slice's drop is 0.35% a rail.
 The top uses M1 to M7 for signals and M8 and M9 for power: straps on M5 to
-M7 at 10.8 um over the spine, M7 straps at 5.4 um over the slice row joined
-to the slices' M6 pins, and M8 and M9 straps 1.6 um wide at a 12.8 um
-pitch. The vias between M6 and M7 keep a cut pitch of 0.078 um and those
+M7 at a 5.4 um pitch over the spine, M7 straps at 5.4 um over the slice row
+joined to the slices' M6 pins, and M8 and M9 straps 2.0 um wide at a 6.4 um
+pitch (runs record 007). The vias between M6 and M7 keep a cut pitch of 0.078 um and those
 between M8 and M9 one of 0.114 um, as the kit's rules need.
 
 The chip's bumps are VDD and VSS each on a 50 um grid, offset by half a

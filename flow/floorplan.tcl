@@ -98,7 +98,7 @@ if {[info exists block_master]} {
 
     foreach inst $blocks {
         regexp {([0-9]+)} [$inst getName] -> slot
-        set x [expr {$x0 + $slot * ($block_width + $block_channel)}]
+        set x [expr {round(($x0 + $slot * ($block_width + $block_channel)) * 1000.0) / 1000.0}]
         place_macro -macro_name [$inst getName] -location [list $x $y0] -orientation $block_orient
         $inst setPlacementStatus FIRM
     }

@@ -30,10 +30,13 @@ set block_master     fse_slice
 set block_count      4
 set block_width      153.144
 set block_height     183.870
-# Channels of at most 12 um, a whole number of sites so that every slice
-# stands on the site grid: 222 sites, 11.988 um.
+# Channels of at most 12 um. The macro placement moves a block onto the
+# 0.048 um grid of its pin tracks, so the row pitch is a whole number of
+# both that grid and the sites (0.432 um): 382 steps, 165.024 um, which
+# leaves channels of 11.880 um and keeps every slice on both grids.
 set max_channel      12.0
-set block_channel    [expr {floor($max_channel / $site_width) * $site_width}]
+set block_grid       0.432
+set block_channel    [expr {floor(($block_width + $max_channel) / $block_grid) * $block_grid - $block_width}]
 set block_orient     R0
 set core_aspect      2.0
 set core_width_um    [expr {$block_count * $block_width + ($block_count - 1) * $block_channel}]
@@ -146,7 +149,10 @@ set port_flop_vt     SL
 # Repair
 # ----------------------------------------------------------------------------
 
-set setup_margin     5.0
+# The register counters' carry paths lost 11 ps of setup from the global
+# route's estimate to extraction, so the top repairs to a wider margin
+# than the slice (runs record 014).
+set setup_margin     10.0
 set hold_margin      10.0
 # Hold padding on the record inputs costs about twice its delay at SS, so
 # they get theirs on the routed clock alone, with a small margin.
