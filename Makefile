@@ -385,8 +385,12 @@ EQUIV_LIBS       := $(SLOW_LIBS) $(SRAM_LIB)
 EQUIV_HINTS      := $(CHECK_OUT)/rerun/hints
 EQUIV_HOLD       := scan_en: 0
 EQUIV_SCAN_OUT   := scan_out
-EQUIV_FAULT_CELL ?= AO21x1_ASAP7_75t_L
-EQUIV_FAULT_PINS ?= A1 B
+# At the slice, two inputs of one gate trade nets. At the top such a fault
+# left the checker without a register relation and so without an answer,
+# so two output bits trade their drivers there instead (runs record 013).
+equiv_fault_fse_slice := AO21x1_ASAP7_75t_L A1 B
+equiv_fault_fse_top   := --outputs Y:axis_tdata[4] axis_tdata[5]
+EQUIV_FAULT       ?= $(equiv_fault_$(LEVEL))
 equiv_clocks_fse_slice := clk
 equiv_clocks_fse_top   := clk cfg_clk
 EQUIV_CLOCKS     := $(equiv_clocks_$(LEVEL))
@@ -412,14 +416,14 @@ equiv-final: $(CHECK_OUT)/ref/scan_off.v $(EQUIV_HINTS)/hints.lec $(CHECK_EXPORT
 
 equiv: equiv-synth equiv-final
 
-# The last netlist with two inputs of one gate swapped must fail.
+# The last netlist with a fault put in must be found not equivalent.
 equiv-fault: $(CHECK_OUT)/ref/scan_off.v $(EQUIV_HINTS)/hints.lec $(CHECK_EXPORT)
-	python3 $(FLOW_DIR)/netlist_swap_pins.py $(EQUIV_FINAL) $(CHECK_OUT)/fault.v $(EQUIV_FAULT_CELL) $(EQUIV_FAULT_PINS)
+	python3 $(FLOW_DIR)/netlist_swap_pins.py $(EQUIV_FINAL) $(CHECK_OUT)/fault.v $(EQUIV_FAULT)
 	$(call equiv_check_run,$(LEVEL),$(CHECK_OUT)/fault,$(CHECK_OUT)/ref/scan_off.v,$(CHECK_OUT)/fault.v,$(EQUIV_HINTS),$(EQUIV_CLOCKS),$(EQUIV_HOLD),$(EQUIV_SCAN_OUT),1)
 
 # Flat timing of the top with every slice's netlist and SPEF, in each mode
 # at SS and FF. A negative slack fails unless signoff/pending lists
-# flat.fse_top.setup or flat.fse_top.hold.
+# flat.fse_top.MODE_CORNER.CHECK, such as flat.fse_top.func_ss.setup.
 FLAT_MODES     := func shift
 FLAT_CORNERS   := slow fast
 FLAT_BLOCK_OUT ?= $(BUILD)/fse_slice

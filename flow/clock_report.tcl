@@ -155,6 +155,23 @@ foreach clock [all_clocks] {
 }
 close $table
 
+# A register that no clock reaches, such as one whose clock pin is tied
+# off, is in no clock's list above.
+set clocked [dict create]
+foreach pin [all_registers -clock [all_clocks] -edge_triggered -clock_pins] {
+    dict set clocked [get_full_name $pin] 1
+}
+set off_clock {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[is_sink $pin] && ![dict exists $clocked [get_full_name $pin]]} {
+        lappend off_clock [get_full_name [get_cells -of_objects $pin]]
+    }
+}
+if {[llength $off_clock] > 0} {
+    puts "fail clocks $tag: [llength $off_clock] registers on no clock, first [lindex [lsort $off_clock] 0]"
+    set failed 1
+}
+
 set handle [open $report_dir/skew.rpt]
 set text [read $handle]
 close $handle

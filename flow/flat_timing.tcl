@@ -140,8 +140,9 @@ foreach {check side} {setup max hold min} {
         continue
     }
 
-    # A miss passes only while the pending list names it.
-    set key "flat.$top.$check"
+    # A miss passes only while the pending list names it for this mode and
+    # corner.
+    set key "flat.$top.[string map {" " _} $tag].$check"
     set reason ""
     if {[file exists $pending_file]} {
         set handle [open $pending_file]
