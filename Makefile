@@ -495,7 +495,7 @@ def-pins:
 VERIF_BUILD ?= $(BUILD)/verif
 XCHECK_OUT  := $(VERIF_BUILD)/xcheck
 
-.PHONY: xcheck scan-shift
+.PHONY: xcheck saturation scan-shift
 
 $(XCHECK_OUT)/cells.v: $(RTL_FILES) tests/cell_models.py
 	mkdir -p $(@D)
@@ -505,6 +505,17 @@ $(XCHECK_OUT)/cells.v: $(RTL_FILES) tests/cell_models.py
 xcheck: $(XCHECK_OUT)/cells.v
 	$(call sim_run,fse_xcheck_tb,$(RTL_FILES) tb/fakeram_256x128.sv $< model/fse_model.sv \
 	  tb/fse_xcheck_tb.sv,$(XCHECK_OUT)/xcheck.log)
+
+# The byte count saturates only after 2^40 bytes, so the long-flow run
+# preloads a word through the bench's own SRAM model here. The sign-off
+# command builds the bench with a model of its own and runs that section
+# without the preload.
+SATURATION_OUT := $(VERIF_BUILD)/saturation
+
+saturation: $(XCHECK_OUT)/cells.v
+	$(call sim_run,fse_tb,$(RTL_FILES) tb/fakeram_256x128.sv $< model/fse_model.sv \
+	  tb/fse_scoreboard.sv tb/fse_axis_sink.sv tb/fse_tb.sv,$(SATURATION_OUT)/long_flow.log, \
+	  -D FSE_SRAM_BACKDOOR +test=long_flow)
 
 # Scan shift through every chain of the level's placed netlist. At the top,
 # each slice instance holds the slice's placed netlist and its chains.
@@ -565,6 +576,7 @@ ci-function:
 	$(call ci_step,function_fse_top,signoff run signoff/fse_top.toml -j $(CI_JOBS) \
 	  --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_fse_top)
 	$(call ci_step,xcheck,$(MAKE) xcheck)
+	$(call ci_step,saturation,$(MAKE) saturation)
 
 ci-layout:
 	$(call ci_step,flow_fse_slice,$(MAKE) handoff LEVEL=fse_slice THREADS=8 && $(MAKE) gate LEVEL=fse_slice)
@@ -600,6 +612,6 @@ signoff:
 	$(MAKE) own-checks
 
 own-checks:
-	$(MAKE) xcheck
+	$(MAKE) xcheck saturation
 	$(MAKE) equiv scan-shift vt-share clock-report LEVEL=fse_slice
 	$(MAKE) equiv scan-shift vt-share clock-report flat-timing LEVEL=fse_top

@@ -30,6 +30,11 @@ package fse_scoreboard;
     int         timeouts_of[4096];
     int         flushes_of[4096];
 
+    // A byte count written into a flow's SRAM word by the bench, taken
+    // into the replay ahead of the outstanding record of that index
+    bit [39:0]  forced_bytes[int];
+    int         forced_index[int];
+
     function new(string board_name);
       name    = board_name;
       exact   = 1'b1;
@@ -53,6 +58,13 @@ package fse_scoreboard;
         timeouts_of[f] = 0;
         flushes_of[f]  = 0;
       end
+      forced_bytes.delete();
+      forced_index.delete();
+    endfunction
+
+    function void force_bytes(int flow, int index, bit [39:0] bytes);
+      forced_bytes[flow] = bytes;
+      forced_index[flow] = index;
     endfunction
 
     function void sent(record_t r);
@@ -151,8 +163,15 @@ package fse_scoreboard;
           return;
         end
         word = '0;
-        for (int i = 0; i < count; i++)
+        for (int i = 0; i < count; i++) begin
+          if (forced_index.exists(v.flow) && forced_index[v.flow] == i)
+            word.bytes = forced_bytes[v.flow];
           word = word_update(word, pending[v.flow][i].ts, pending[v.flow][i].len);
+        end
+        if (forced_index.exists(v.flow)) begin
+          forced_index.delete(v.flow);
+          forced_bytes.delete(v.flow);
+        end
         expected = vector_of(word, v.flow, v.reason);
         text = vector_diff(expected, v);
         if (text != "")

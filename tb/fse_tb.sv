@@ -80,6 +80,7 @@ module fse_tb;
 
   flow_board          board;
   fse_register_model  regs;
+  int                 saturated_vectors;
 
   entry_t       port_q[8][$];
   int           credits[8];
@@ -376,6 +377,8 @@ module fse_tb;
         $display("%0d: vector flow %03h reason %0d packets %0d last %08h now<=%08h", cycle,
                  v.flow, v.reason, v.packets, v.last_ts, now_bound());
       end
+      if (u_sink.completed[0][M_VEC_SATURATED])
+        saturated_vectors++;
       board.vector(u_sink.completed.pop_front(), now_loaded, now_bound(), 1'b0, flush_seen, cycle);
     end
   end
@@ -1137,6 +1140,23 @@ module fse_tb;
   // long_flow: histogram halving on long flows
   // --------------------------------------------------------------------------
 
+`ifdef FSE_SRAM_BACKDOOR
+  // The word lies in the first SRAM of bank 2 of slice 1, with its byte
+  // count in bits 104:65 and the valid flag in bit 0. Only the bench's own
+  // SRAM model and hierarchy are reached this way.
+  task automatic preload_bytes(bit [11:0] flow, bit [39:0] bytes);
+    logic [127:0] bits;
+    if (flow[1:0] != 2'd1 || flow[3:2] != 2'd2)
+      fail($sformatf("preload of flow %03h: only slice 1, bank 2 is reached", flow));
+    bits = dut.u_slice1.gen_bank[2].u_bank.u_sram0.u_ram.memory[flow[11:4]];
+    if (bits[0] !== 1'b1 || bits[64:33] !== 32'd1)
+      fail($sformatf("preload of flow %03h: word holds valid %b and %0d packets", flow, bits[0], bits[64:33]));
+    bits[104:65] = bytes;
+    dut.u_slice1.gen_bank[2].u_bank.u_sram0.u_ram.memory[flow[11:4]] = bits;
+    board.force_bytes(flow, 1, bytes);
+  endtask
+`endif
+
   task automatic run_long_flow();
     bit [11:0] a;
     bit [11:0] b;
@@ -1173,13 +1193,33 @@ module fse_tb;
     end
     credits_home();
     repeat (40) @(negedge clk);
-    for (int i = 0; i < 600; i++) begin
+
+    // Byte count saturation: the flow's next life starts, its SRAM word is
+    // given a byte count 20,000 short of the 40-bit limit, and its next
+    // records run past the limit. The preload needs the SRAM backdoor, and
+    // without it the flow's next life only counts its records.
+    for (int i = 0; i < 200 && board.reasons[M_REASON_EOF] == 0; i++)
+      repeat (10) @(negedge clk);
+    if (board.reasons[M_REASON_EOF] != 1)
+      fail("the long flow's end-of-flow vector is missing");
+    ta += 32'd3;
+    port_q[0].push_back(entry_at(a, ta, 14'd64, 1'b0, 0));
+    credits_home();
+    repeat (40) @(negedge clk);
+`ifdef FSE_SRAM_BACKDOOR
+    preload_bytes(a, 40'hFF_FFFF_FFFF - 40'd20_000);
+`endif
+    for (int i = 1; i < 600; i++) begin
       ta += 32'd3;
       port_q[0].push_back(entry_at(a, ta, 14'(64 + i % 2), 1'b0, 0));
     end
     drain_all("long_flow");
     if (board.reasons[M_REASON_EOF] != 1)
       fail("the long flow's end-of-flow vector is missing");
+`ifdef FSE_SRAM_BACKDOOR
+    if (saturated_vectors == 0)
+      fail("no vector of the long flow is saturated");
+`endif
   endtask
 
   // --------------------------------------------------------------------------
