@@ -220,6 +220,10 @@ set reset_sync_regexp {u_stage[12]$}
 set place_max_fanout 48
 set place_density    0.60
 
+# Every signal port of the top meets a buffer first. Repair had left
+# cfg_req, cfg_ack and rst_n joined straight to logic (runs record 015).
+set port_buffer_cell BUFx2_ASAP7_75t_L
+
 # ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------

@@ -11,6 +11,11 @@ set ::SDC_SCAN_EN_FREE 1
 load_stage scan_stitch
 set_false_path -from [get_ports $scan_enable]
 
+# Port buffers
+if {[info exists port_buffer_cell]} {
+    buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+}
+
 # The new scan ports' buffers and the scan_en tree are sized and buffered
 # here with every other net over its slew, load or fanout limit.
 set_max_fanout $place_max_fanout [current_design]

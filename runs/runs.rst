@@ -32,7 +32,9 @@ Run   Level      Stage reached   WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um
 011   fse_top    final           +5.9    0       -9.3     0         0    10,229       uncommitted tree
 012   fse_top    sign-off        n/a     n/a     n/a      0         n/a  10,446       uncommitted tree
 014a  fse_top    final           -10.6   -11.5   +2.0     0         0    10,459       uncommitted tree
-014b  fse_top    final           +11.5   0       +2.8     0         0    10,453       uncommitted tree
+014b  fse_top    final           +11.5   0       +2.8     0         0    10,453       6333269
+015a  fse_top    sign-off        +6.3    0       +5.7     0         0    10,454       6333269
+015b  fse_top    final           +7.7    0       +2.3     0         0    10,310       uncommitted tree
 ====  =========  ==============  ======  ======  =======  ========  ===  ===========  ================
 
 Run 007 measured the static IR drop of the top with its bump feed and set
