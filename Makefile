@@ -30,6 +30,7 @@ CLOCK_GATING ?= 1
 # Kit
 # ----------------------------------------------------------------------------
 
+FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR      := $(PLATFORM_DIR)/lef

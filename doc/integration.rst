@@ -46,10 +46,10 @@ revision keeps the outline and every pin position.
 ====================
 
 ``clk`` and ``cfg_clk`` are asynchronous. The top's registers sit at a mean
-clock latency of 461 ps at SS and 287 ps at FF, balanced against the
+clock latency of 479 ps at SS and 293 ps at FF, balanced against the
 slices' trees, so the chip's tree must account for that insertion delay at
 the ``clk`` pin. The port budgets of the specification count from that
-mean, which excludes the slices' own registers (about 509 ps at SS with
+mean, which excludes the slices' own registers (about 526 ps at SS with
 them). In scan shift both clocks run at 10 ns with ``scan_en``
 high and both resets held inactive.
 

@@ -546,14 +546,14 @@ lead is short. The slice's mean register clock arrival is 258 ps at SS,
 The top's tree is balanced against the slices' insertion delay on extracted
 wires, with delay buffers ahead of each slice's clock pin, so that the
 slices' registers and the top's registers on each link see the same
-arrival, within 11.8 ps at SS (one delay buffer is about 28 ps). The top's
-registers sit at a mean latency of 461 ps at SS and 287 ps at FF, and the
+arrival, within 16.4 ps at SS (one delay buffer is about 28 ps). The top's
+registers sit at a mean latency of 479 ps at SS and 293 ps at FF, and the
 top's port budgets count from that mean. The slices' registers sit later,
-so the mean of all registers of the block is about 509 ps at SS. The first
-flops after the record pins are clocked about 21 ps ahead of the top's mean
+so the mean of all registers of the block is about 526 ps at SS. The first
+flops after the record pins are clocked about 18 ps ahead of the top's mean
 and padded for hold on the routed clock only, because the timer gives their
 paths no common-path credit on that latency and each picosecond of hold
-delay at FF costs about two at SS (runs records 006 and 014).
+delay at FF costs about two at SS (runs records 006, 014 and 015).
 
 12. Burst revision
 ==================

@@ -106,7 +106,13 @@ shift  SS      +527.6 ps   +6.7 ps     +5,620 ps    +69.5 ps
 shift  FF      +633.2 ps   +6.2 ps     +5,774 ps    +34.1 ps
 =====  ======  ==========  ==========  ===========  ===========
 
-The seven failing ends, TNS -30.6 ps, are record inputs, worst
+On the layout of 015b, with the port buffers, the same run reads setup
+-0.6 ps at SS in function mode on one record input (``rec_data[245]``),
++58.7 ps across the slice boundaries, hold +15.6 ps at SS and +5.1 ps at
+FF, and passes in shift mode and at FF. The reference register then sits
+at 526.3 ps against the top's mean of 479.3 ps.
+
+On 014b the seven failing ends, TNS -30.6 ps, are record inputs, worst
 ``rec_data[416]`` to ``gen_port[6].u_record_port.in_data_q[32]``. In the
 flat run the constraints take the mean clock arrival of every register,
 the slices' included, as the reference of the port budgets. That
@@ -140,4 +146,5 @@ only together with the record flag, which a sweep never sets.
 ==============
 
 The DRC deck ran on 429 of the die's 2,145 windows, as the command samples
-them. The flat run was not repeated on the layout of 015b.
+them. The flat run's reference was not moved to the top's own registers, which
+the constraints can't name in a flat netlist.
