@@ -88,7 +88,65 @@ Mean clock arrival at SS        461.2 ps     479.3 ps
 Router markers                  0            0
 ==============================  ===========  ===========
 
-@SECOND_RUN@
+The second whole run, with ``--record``, judged the layout of 015b with
+the stale rows gone. Every check passed but slack, whose hold items at FF
+missed by less than a picosecond on two record inputs::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  coverage     3 of 3 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  crossings    7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        40 of 42 items passed
+        fail hold/func/FF: -0.000769 ns (at least 0)
+        rec_data[52] to gen_port[0].u_record_port.in_data_q[52]$_DFF_P_/D
+        2 of 31676 endpoints miss, by 0.000872 ns in all
+        fail hold/shift/FF: -0.000769 ns (at least 0)
+        rec_data[52] to gen_port[0].u_record_port.in_data_q[52]$_DFF_P_/D
+        2 of 31676 endpoints miss, by 0.000872 ns in all
+    PASS  corners      11 of 11 items passed
+    PASS  power        4 of 4 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        1 of 1 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL fse_top (not signed off): 28 passed; failed: slack
+
+Its main figures, now in ``runs/signoff.csv``, are setup +11.3 ps at SS,
+hold -0.77 ps at FF, 455.3 mW, 10,311 um2 of standard cells and 63,874
+timed ends. Its static drop is 1.41% on VSS and 0.79% on VDD.
+
+The flow's own extraction reads +2.3 ps on that end, so sign-off sees its
+hold about 3 ps shorter. The end's data runs from the pin through a hold
+cell and the port buffer to an SLVT flop whose clock comes 28 ps after the
+reference register at FF. A run with the last repair's hold margin raised
+from 2 to 5 ps (015c, not kept) padded 16 other ends but skipped this one
+and one more, since the smallest hold cell costs 28.4 ps at SS and the end
+has 28.3 ps of setup room. The miss is listed as ``fse_top:slack``. A fix
+needs a cheaper step than a whole hold cell, such as the next size of the
+hold cell already on the path, or an earlier clock leaf for the flop.
 
 3. Flat timing
 ==============

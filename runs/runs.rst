@@ -34,7 +34,9 @@ Run   Level      Stage reached   WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um
 014a  fse_top    final           -10.6   -11.5   +2.0     0         0    10,459       uncommitted tree
 014b  fse_top    final           +11.5   0       +2.8     0         0    10,453       6333269
 015a  fse_top    sign-off        +6.3    0       +5.7     0         0    10,454       6333269
-015b  fse_top    final           +7.7    0       +2.3     0         0    10,310       uncommitted tree
+015b  fse_top    final           +7.7    0       +2.3     0         0    10,310       298043d
+015b  fse_top    sign-off        +11.3   0       -0.8     0         0    10,311       298043d
+015c  fse_top    final           +7.8    0       +2.6     0         0    10,310       uncommitted tree
 ====  =========  ==============  ======  ======  =======  ========  ===  ===========  ================
 
 Run 007 measured the static IR drop of the top with its bump feed and set
