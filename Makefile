@@ -115,6 +115,12 @@ endef
 
 LAYOUT_COMMON  := $(FLOW_DIR)/common.tcl $(SDC)
 
+# The top balances its registers to the slices' mean clock arrival, which
+# the slice's views run writes beside each view.
+ifeq ($(LEVEL),fse_top)
+LAYOUT_COMMON  += $(foreach corner,ss ff tt,$(SLICE_VIEWS)/fse_slice_$(corner).clock_mean)
+endif
+
 vars_sections = awk -v want='$(1)' 'BEGIN { n = split(want, list, " "); for (i = 1; i <= n; i++) keep[list[i]] = 1 } \
 	/^\# -+$$/ { ruled = 1; next } ruled && /^\# / { section = substr($$0, 3); gsub(/ /, "_", section); ruled = 0; next } \
 	{ ruled = 0 } keep[section]' $(VARS)
@@ -223,11 +229,16 @@ $(foreach corner,$(VIEW_CORNERS),$(eval \
 $(OUT)/views/$(LEVEL)_$(view_name_$(corner)).lib: $(OUT)/final/final.odb $(FLOW_DIR)/views.tcl $(LAYOUT_COMMON) ; \
 	$$(call layout_run,$(FLOW_DIR)/views.tcl,$(OUT)/views,$(corner))))
 
-views: $(VIEWS)
+# Each timing view's run writes the register mean beside it.
+$(foreach corner,$(VIEW_CORNERS),$(eval \
+$(OUT)/views/$(LEVEL)_$(view_name_$(corner)).clock_mean: $(OUT)/views/$(LEVEL)_$(view_name_$(corner)).lib ; \
+	test -f $$@))
+
+views: $(VIEWS) $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(LEVEL)_$(view_name_$(corner)).clock_mean)
 
 # A partition hands off its views with its layout; the views are defined
 # above, since make expands a rule's prerequisites where it reads them.
-handoff: $(GDS) $(OUT)/final.def $(OUT)/synth.v $(if $(filter fse_slice,$(LEVEL)),$(VIEWS))
+handoff: $(GDS) $(OUT)/final.def $(OUT)/synth.v $(if $(filter fse_slice,$(LEVEL)),views)
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -353,7 +364,7 @@ CHECK_EXPORT     := $(CHECK_OUT)/stage/$(LEVEL).v
 endif
 
 .PHONY: stage-export equiv equiv-synth equiv-final equiv-fault flat-timing vt-share \
-        clock-report def-pins
+        clock-report
 
 # The flow's own files are never prerequisites here, so that no check
 # starts a flow step: a stamp holds their sums instead, as the stages' do.
@@ -440,6 +451,7 @@ flat-timing-%: export FLAT_BLOCK_SPEF     := $(FLAT_BLOCK_OUT)/final/fse_slice.s
 flat-timing-%: export FLAT_MACRO_LIBS     := $(SRAM_LIB)
 flat-timing-%: export FLAT_SDC            := $(SDC)
 flat-timing-%: export FLAT_PENDING        := signoff/pending
+flat-timing-%: export FLAT_REFERENCE      := $(OUT)/final/port_reference.txt
 
 define flat_rule
 flat-timing-$(1)-$(2): export SIGNOFF_MODE := $(1)
@@ -481,15 +493,22 @@ $(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_rule,$(corner))))
 clock-report:
 	$(MAKE) --no-print-directory -k $(foreach corner,$(CLOCK_CORNERS),clock-report-$(corner))
 
-# Outline and pins of a revision's DEF against the base's.
-DEF_BASE  ?= $(OUT)/final.def
-DEF_OTHER ?=
+# Setup slack at SS of each bank's forwarding loop on the routed slice,
+# against the reserve that the burst revision needs.
+.PHONY: reserve
 
-def-pins:
-	@test -n "$(DEF_OTHER)" || { echo "fail def_pins: name the DEF to compare as DEF_OTHER"; exit 1; }
-	@test -f $(DEF_BASE) || { echo "fail def_pins: no DEF $(DEF_BASE)"; exit 1; }
-	@test -f $(DEF_OTHER) || { echo "fail def_pins: no DEF $(DEF_OTHER)"; exit 1; }
-	python3 $(FLOW_DIR)/compare_def_pins.py $(DEF_BASE) $(DEF_OTHER)
+reserve:
+	@for file in $(OUT)/final/final.odb $(OUT)/final/$(LEVEL).spef; do \
+	  test -f $$file || { echo "fail reserve: no $$file"; exit 1; }; done
+	$(call layout_run,$(FLOW_DIR)/report_reserve.tcl,$(OUT)/reserve)
+
+# Standard cells and SRAMs of both levels, synthesized, placed and routed,
+# and of the whole block.
+.PHONY: size
+
+size:
+	python3 $(FLOW_DIR)/report_size.py --out $(OUT)/size --block $(BUILD)/fse_slice \
+	  --top $(BUILD)/fse_top --lef $(CELL_LEFS) $(SRAM_LEF) $(SLICE_LEF)
 
 # Four-state check of the top's control outputs after reset, on the RTL,
 # with the kit cells that the RTL instantiates modelled from Liberty
@@ -582,6 +601,7 @@ ci-function:
 ci-layout:
 	$(call ci_step,flow_fse_slice,$(MAKE) handoff LEVEL=fse_slice THREADS=8 && $(MAKE) gate LEVEL=fse_slice)
 	$(call ci_step,floorplan_fse_slice,$(MAKE) check LEVEL=fse_slice CHECK_DEF=$(BUILD)/fse_slice/final/final.def)
+	$(call ci_step,reserve_fse_slice,$(MAKE) reserve LEVEL=fse_slice THREADS=8)
 	$(call ci_step,early_fse_slice,signoff run signoff/fse_slice.toml -j $(CI_JOBS) \
 	  --early $(BUILD)/fse_slice/place/place.def --out $(CI_OUT)/early_fse_slice)
 	$(call ci_step,flow_fse_top,$(MAKE) handoff LEVEL=fse_top THREADS=8 && $(MAKE) gate LEVEL=fse_top)
@@ -599,20 +619,29 @@ ci-summary:
 	@passed=$$(grep -c '^pass' $(CI_RESULTS)); failed=$$(grep -c '^fail' $(CI_RESULTS)); \
 	 echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Every level from RTL to GDS, the sign-off command at each, then the own
-# checks that it doesn't make
-SIGNOFF_JOBS ?= 8
+# Every level from RTL to GDS, then the sign-off command at each, with its
+# figures written to the runs table, and the own checks that it doesn't
+# make. The top's sign-off runs beside the slice's and the own checks,
+# which read only what the flow built.
+SIGNOFF_JOBS_TOP   ?= 8
+SIGNOFF_JOBS_SLICE ?= 6
 
-.PHONY: signoff own-checks
+.PHONY: signoff signoff-fse_top signoff-fse_slice own-checks
 
 signoff:
 	$(MAKE) flow
 	$(MAKE) bumps
-	signoff run signoff/fse_slice.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/fse_top.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) -j2 signoff-fse_top signoff-fse_slice
+
+signoff-fse_top:
+	signoff run signoff/fse_top.toml -j $(SIGNOFF_JOBS_TOP) --record
+
+signoff-fse_slice:
+	signoff run signoff/fse_slice.toml -j $(SIGNOFF_JOBS_SLICE) --record
 	$(MAKE) own-checks
 
 own-checks:
 	$(MAKE) xcheck saturation
-	$(MAKE) equiv scan-shift vt-share clock-report LEVEL=fse_slice
+	$(MAKE) equiv scan-shift vt-share clock-report reserve LEVEL=fse_slice
 	$(MAKE) equiv scan-shift vt-share clock-report flat-timing LEVEL=fse_top
+	$(MAKE) size

@@ -109,7 +109,14 @@ for {set bit 0} {$bit <= 42} {incr bit} {
 }
 
 source /opt/signoff/sdc.tcl
-set clk_at     [at_mean_arrival clk]
+# Timed flat with the slices, the ports keep the reference register that
+# the top alone chose, since chip integration balances to the top's own
+# registers (the flat run names it).
+if {[info exists ::port_reference_pin]} {
+    set clk_at [list -clock clk -reference_pin [get_pins $::port_reference_pin]]
+} else {
+    set clk_at [at_mean_arrival clk]
+}
 set cfg_clk_at [at_mean_arrival cfg_clk]
 
 # clk: record streams

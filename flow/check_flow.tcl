@@ -192,20 +192,39 @@ check_setup -verbose -unconstrained_endpoints -no_clock > $report
 set file [open $report]
 set text [read $file]
 close $file
+# The timer takes any pin without fanout for an endpoint, so an input
+# port whose net reaches no cell (the reserved record bits, whose flops
+# synthesis removes) is listed too. Such a port starts no path and ends
+# none: it is counted apart, and every other listed pin stays a miss.
 set unconstrained 0
 set unclocked 0
+set unloaded_inputs 0
+set section ""
 foreach line [split $text \n] {
     if {[regexp {There (?:are|is) ([0-9]+) unconstrained endpoints?} $line -> count]} {
-        set unconstrained $count
+        set unconstrained [expr {$unconstrained + $count}]
+        set section endpoints
     } elseif {[regexp {There (?:are|is) ([0-9]+) unclocked register/latch pins?} $line -> count]} {
         set unclocked $count
-    } elseif {[regexp {^\s*$} $line] || [regexp {^  \S} $line] || [regexp {^\[INFO [A-Z]+-[0-9]+\]} $line]} {
+        set section registers
+    } elseif {[regexp {^  (\S+)$} $line -> name]} {
+        if {$section ne "endpoints"} {
+            continue
+        }
+        set bterm [[ord::get_db_block] findBTerm $name]
+        if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"
+            && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+            incr unloaded_inputs
+            incr unconstrained -1
+        }
+    } elseif {[regexp {^\s*$} $line] || [regexp {^\[INFO [A-Z]+-[0-9]+\]} $line]} {
         continue
     } else {
         puts "fail unparsed line of check_setup: $line"
         exit 1
     }
 }
+puts "figure gate unloaded_input_ports $unloaded_inputs"
 puts "figure gate unconstrained_endpoints $unconstrained"
 puts "figure gate unclocked_register_pins $unclocked"
 verdict unconstrained [expr {$unconstrained + $unclocked > 0}] \

@@ -218,8 +218,8 @@ proc mean_pin_arrival {pins {corner ""}} {
     return [expr {$sum / [llength $pins]}]
 }
 
-# A block's insertion delay at its clock pin, midway between the earliest
-# and the latest of its timing view at one corner.
+# A block's mean clock arrival at its registers, from its clock pin, at
+# one corner: the figure that its views' run writes beside each view.
 proc block_view_latency {master corner} {
     array set suffix {slow ss fast ff typical tt}
     set kind [string toupper $corner]
@@ -227,15 +227,16 @@ proc block_view_latency {master corner} {
         if {[file tail $lib] ne "${master}_$suffix($corner).lib"} {
             continue
         }
-        set text [read [set file [open $lib]]]
-        close $file
-        set pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([-0-9.]+)}
-        foreach kind {min max} {
-            if {![regexp [string map [list KIND $kind] $pattern] $text -> value($kind)]} {
-                error "$lib: no ${kind}_clock_tree_path"
-            }
+        set name [file rootname $lib].clock_mean
+        if {![file exists $name]} {
+            error "no register mean of $master at $corner: $name is missing"
         }
-        return [expr {($value(min) + $value(max)) / 2.0}]
+        set value [string trim [read [set file [open $name]]]]
+        close $file
+        if {![string is double -strict $value]} {
+            error "$name: not a number: $value"
+        }
+        return $value
     }
     error "no $corner timing view of $master"
 }
@@ -350,17 +351,26 @@ proc report_clock_balance {stage} {
         }
         set inside [block_view_latency $::block_master $view_corner]
         set worst 0.0
-        puts $report [format "  %-10s %8s %8s %10s %10s %8s" block pin inside registers links offset]
+        set worst_link 0.0
+        set sum 0.0
+        puts $report [format "  %-10s %8s %8s %10s %10s %8s %8s" block pin inside registers links offset link]
         foreach inst [insts_of_master $::block_master] {
             set name [$inst getName]
             set pin_at [clock_pin_arrival [get_pins $name/$::sram_clock_pin] $corner]
             set links [mean_pin_arrival [link_register_clock_pin_list $inst] $corner]
-            set offset [expr {$pin_at + $inside - $links}]
+            set offset [expr {$pin_at + $inside - $mean}]
+            set sum [expr {$sum + $pin_at + $inside}]
             set worst [expr {max($worst, abs($offset))}]
-            puts $report [format "  %-10s %8.1f %8.1f %10.1f %10.1f %8.1f" $name $pin_at $inside \
-                              [expr {$pin_at + $inside}] $links $offset]
+            set worst_link [expr {max($worst_link, abs($pin_at + $inside - $links))}]
+            puts $report [format "  %-10s %8.1f %8.1f %10.1f %10.1f %8.1f %8.1f" $name $pin_at $inside \
+                              [expr {$pin_at + $inside}] $links $offset [expr {$pin_at + $inside - $links}]]
         }
-        puts "figure $stage link_offset_worst_$view_corner [format %.1f $worst]"
+        set block_mean [expr {$sum / [llength [insts_of_master $::block_master]]}]
+        puts $report [format "  blocks' register mean %.1f ps, %.1f ps from the top's" $block_mean \
+                          [expr {$block_mean - $mean}]]
+        puts "figure $stage block_register_mean_$view_corner [format %.1f $block_mean]"
+        puts "figure $stage block_offset_worst_$view_corner [format %.1f $worst]"
+        puts "figure $stage link_offset_worst_$view_corner [format %.1f $worst_link]"
     }
     close $report
 }
@@ -375,22 +385,21 @@ proc link_register_clock_pin_list {inst} {
 }
 
 # Buffers go in front of each block's clock pin while the block's
-# registers, by its view, come earlier than the top's registers on its
-# links by more than half a buffer's delay.
+# registers, by the mean arrival of its views' run, come earlier than the
+# top's registers by more than half a buffer's delay.
 proc balance_block_clocks {stage corner estimate} {
     set inside [block_view_latency $::block_master $corner]
     set scene  [expr {[llength $::corners] > 1 ? $corner : ""}]
     set report [open $::stage_dir/$stage.block_clock.rpt w]
-    puts $report [format "%-10s %8s %8s %10s %10s %8s" block pin inside registers links buffers]
+    puts $report [format "%-10s %8s %8s %10s %10s %8s" block pin inside registers top buffers]
     foreach inst [insts_of_master $::block_master] {
         set name  [$inst getName]
         set pin   [get_pins $name/$::sram_clock_pin]
-        set links [link_register_clock_pin_list $inst]
         set buffers 0
         while 1 {
-            set pin_at  [clock_pin_arrival $pin $scene]
-            set link_at [mean_pin_arrival $links $scene]
-            set gap [expr {$link_at - $pin_at - $inside}]
+            set pin_at [clock_pin_arrival $pin $scene]
+            set top_at [mean_clock_arrival clk {*}$scene]
+            set gap [expr {$top_at - $pin_at - $inside}]
             if {$gap < $::block_clock_step / 2.0 || $buffers >= 4} {
                 break
             }
@@ -400,10 +409,40 @@ proc balance_block_clocks {stage corner estimate} {
             {*}$estimate
         }
         puts $report [format "%-10s %8.1f %8.1f %10.1f %10.1f %8d" $name $pin_at $inside \
-                          [expr {$pin_at + $inside}] $link_at $buffers]
+                          [expr {$pin_at + $inside}] $top_at $buffers]
         puts "figure $stage ${name}_clock_buffers $buffers"
     }
     close $report
+}
+
+# The record input flops' branch: the tuned cell behind the clk pin takes
+# each of its kinds in turn, and keeps the one that brings the flops' mean
+# nearest to its lead on the top's registers.
+proc tune_port_clock {stage scene estimate} {
+    set fine [get_cells -quiet clk_port_fine*]
+    if {[llength $fine] != 1} {
+        error "no tuned cell on the record input flops' branch"
+    }
+    unset_dont_touch $fine
+    unset_dont_use [get_lib_cells $::port_clock_fine_cells]
+    set pins [get_pins -hierarchical $::port_flops/CLK]
+    set best ""
+    foreach master $::port_clock_fine_cells {
+        replace_cell $fine [lindex [get_lib_cells */$master] 0]
+        {*}$estimate
+        set aim [expr {[mean_clock_arrival clk {*}$scene] - $::port_clock_lead}]
+        set error [expr {[mean_pin_arrival $pins $scene] - $aim}]
+        if {$best eq "" || abs($error) < abs($best_error)} {
+            set best $master
+            set best_error $error
+        }
+    }
+    replace_cell $fine [lindex [get_lib_cells */$best] 0]
+    {*}$estimate
+    set_dont_touch $fine
+    puts "figure $stage port_clock_cell $best"
+    puts "figure $stage port_clock_error [format %.1f $best_error]"
+    return $best
 }
 
 proc port_register_clock_pin_list {} {

@@ -52,19 +52,19 @@ set violations ""
 
 # The estimates of the global route make the top's deep branches slower
 # than extraction finds them, so the blocks' registers came up to 40 ps
-# late against their link registers. Each block pin loses or gains delay
+# late against the top's registers. Each block pin loses or gains delay
 # buffers, as many as its offset holds whole buffer delays.
 if {[info exists block_master]} {
     set inside  [block_view_latency $block_master slow]
+    set top_at  [mean_clock_arrival clk slow]
     set touched {}
     set report [open $stage_dir/eco.block_clock.rpt w]
-    puts $report [format "%-10s %8s %10s %8s %8s %8s" block registers links offset buffer change]
+    puts $report [format "%-10s %8s %10s %8s %8s %8s" block registers top offset buffer change]
     foreach inst [insts_of_master $block_master] {
         set name  [$inst getName]
         set pin   [get_pins $name/$sram_clock_pin]
-        set links [link_register_clock_pin_list $inst]
         set pin_at [clock_pin_arrival $pin slow]
-        set offset [expr {$pin_at + $inside - [mean_pin_arrival $links slow]}]
+        set offset [expr {$pin_at + $inside - $top_at}]
 
         # The delay buffers in front of the pin, nearest first.
         set chain {}
@@ -115,7 +115,7 @@ if {[info exists block_master]} {
             }
         }
         puts $report [format "%-10s %8.1f %10.1f %8.1f %8.1f %8d" $name [expr {$pin_at + $inside}] \
-                          [mean_pin_arrival $links slow] $offset $step [expr {-$change}]]
+                          $top_at $offset $step [expr {-$change}]]
         puts "figure eco ${name}_clock_buffers [expr {-$change}]"
     }
     close $report
@@ -154,6 +154,61 @@ if {[info exists port_flops]} {
         extract_parasitics -ext_model_file $rules -for_timing
         incr round
     }
+}
+
+# ----------------------------------------------------------------------------
+# Setup misses at the slow corner
+# ----------------------------------------------------------------------------
+
+# The cells of each path under the margin take their SLVT twin, which has
+# the same outline and pins, so no wire moves. Clock cells, blocks and
+# cells kept from repair stay.
+if {[info exists eco_setup_margin]} {
+    set swapped_total 0
+    for {set setup_round 1} {$setup_round <= $eco_setup_rounds} {incr setup_round} {
+        set misses [find_timing_paths -path_delay max -corner slow -slack_max $eco_setup_margin \
+                        -group_path_count 1000 -endpoint_path_count 1]
+        puts "figure eco setup_misses_round_$setup_round [llength $misses]"
+        if {[llength $misses] == 0} {
+            break
+        }
+        set swapped 0
+        foreach path $misses {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[llength [get_ports -quiet [get_full_name $pin]]] > 0} {
+                    continue
+                }
+                set cell [get_cells -quiet -of_objects $pin]
+                if {[llength $cell] != 1 || [get_property $cell is_macro]} {
+                    continue
+                }
+                set name [get_full_name $cell]
+                set inst [$block findInst $name]
+                if {[string match clk* $name] || [string match port_* $name]
+                    || ($inst ne "NULL" && [$inst isDoNotTouch])} {
+                    continue
+                }
+                set master [get_property [get_lib_cells -of_objects $cell] name]
+                if {[string match ICG* $master] || ![regsub {_(L|R)$} $master _SL twin]} {
+                    continue
+                }
+                set lib_twin [get_lib_cells -quiet */$twin]
+                if {[llength $lib_twin] > 0} {
+                    replace_cell $cell [lindex $lib_twin 0]
+                    incr swapped
+                }
+            }
+        }
+        puts "figure eco setup_swaps_round_$setup_round $swapped"
+        incr swapped_total $swapped
+        if {$swapped == 0} {
+            break
+        }
+        extract_parasitics -ext_model_file $rules -for_timing
+        incr round
+    }
+    puts "figure eco setup_swaps $swapped_total"
 }
 
 # ----------------------------------------------------------------------------

@@ -29,6 +29,15 @@ write_sdc $stage_dir/$level.sdc
 
 report_stage_timing final
 report_clock_balance final
+
+# The register that the ports' delays count from, for the flat run
+if {[info exists block_master]} {
+    set reference [lindex [at_mean_arrival clk] end]
+    set file [open $stage_dir/port_reference.txt w]
+    puts $file [get_full_name $reference]
+    close $file
+    puts "figure final port_reference [get_full_name $reference]"
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/final.drv.rpt
 report_clock_latency -corner slow > $stage_dir/final.latency_ss.rpt
 report_clock_latency -corner fast > $stage_dir/final.latency_ff.rpt

@@ -31,6 +31,16 @@ foreach {what name} {
 }
 puts "figure flat $tag top_parasitics $::env(FLAT_TOP_PARASITICS) ($::env(FLAT_TOP_SPEF))"
 
+# Rising clock arrival at a pin, midway between early and late
+proc clock_pin_arrival_flat {name} {
+    with_output_to_variable text {report_arrival -digits 3 [get_pins $name]}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        puts "fail flat: no rising clock arrival at $name"
+        exit 1
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
@@ -88,11 +98,26 @@ if {$unannotated > 0} {
 # ----------------------------------------------------------------------------
 
 # The top's constraints time every level: the slice's own add no exception.
-# Port budgets then count from the mean arrival of all registers, slices'
-# included.
+# Port budgets count from the register that the top's own layout chose,
+# nearest the mean of the top's registers, which chip integration
+# balances to; the mean of all registers is reported beside it.
+set name $::env(FLAT_REFERENCE)
+if {$name eq "" || ![file exists $name]} {
+    puts "fail flat $tag: no port reference '$name'; the layout has not reached it"
+    exit 1
+}
+set ::port_reference_pin [string trim [read [set handle [open $name]]]]
+close $handle
+if {[llength [get_pins -quiet $::port_reference_pin]] != 1} {
+    puts "fail flat $tag: port reference '$::port_reference_pin' is no pin of the flat design"
+    exit 1
+}
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+set reference_at [clock_pin_arrival_flat $::port_reference_pin]
+puts "figure flat $tag port_reference $::port_reference_pin [format %.1f $reference_at]"
+puts "figure flat $tag all_register_mean [format %.1f [mean_clock_arrival clk]]"
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -16,21 +16,21 @@ set clock_layers     M4-M6
 # ----------------------------------------------------------------------------
 
 # Portrait 1:1.2 core sized for 59% partition utilization: standard-cell
-# area over the core less the SRAMs, on the routed base. The placed area
-# grows by the share measured from placement to the routed database for
-# the tree, hold and repair: 9.2% on the first outline (runs record 002),
-# 10.6% on the outline sized from it (runs record 003), which is used.
-# Six SRAM widths and three strips make the width, two SRAM rows and the
-# band the height, so strips and band follow from the outline.
+# area over the core less the SRAMs, on the routed base. The routed area
+# is that of the first 59% outline (153.144 x 183.870 um, final cell area
+# 6,822.3 um2), which came out at 60.3% since the routed area grew 2.4%
+# past that outline's estimate (runs record 016): 2,850 sites by 684
+# rows, 153.900 x 184.680 um. Six SRAM widths and three strips make the
+# width, two SRAM rows and the band the height, so strips and band follow
+# from the outline.
 set site_name        asap7sc7p5t
 set site_width       0.054
 set row_height       0.27
-set placed_area      6028.0
-set routed_growth    [expr {6666.6 / 6028.0}]
+set routed_area      6822.3
 set utilization      0.59
 set sram_area        [expr {12 * 16.72 * 84.0}]
 set core_aspect      1.2
-set core_area        [expr {$placed_area * $routed_growth / $utilization + $sram_area}]
+set core_area        [expr {$routed_area / $utilization + $sram_area}]
 set core_sites       [expr {round(sqrt($core_area / $core_aspect) / $site_width)}]
 set core_rows        [expr {round($core_aspect * $core_sites * $site_width / $row_height)}]
 
@@ -93,9 +93,9 @@ set pdn_core_stripes {
     {M1 0.018 followpins}
     {M2 0.018 followpins}
     {M3 0.090 0.054 200.0 18.981}
-    {M3 0.090 0.054 200.0 31.905}
-    {M3 0.090 0.054 200.0 121.077}
-    {M3 0.090 0.054 200.0 134.037}
+    {M3 0.090 0.054 200.0 32.193}
+    {M3 0.090 0.054 200.0 121.581}
+    {M3 0.090 0.054 200.0 134.793}
     {M5 0.12  0.072 5.4   0.300}
     {M6 0.288 0.096 5.4   0.513}
 }
@@ -139,7 +139,9 @@ set place_density    0.68
 set check_ratio            [expr {1.0 / 1.2}]
 set check_sram_count       12
 set check_min_strip        10.0
-set check_utilization      {59.0 3.0}
+# The outline is sized for 59% on the routed base; half a point either
+# way is about 58 um2 of cells.
+set check_utilization      {59.0 0.5}
 set check_region_max       75.0
 set check_top_layer        M6
 set check_top_supply_layer M6
@@ -150,9 +152,11 @@ set check_max_enable_fanout 48
 # ----------------------------------------------------------------------------
 
 # Clock wires are estimated on M5, where the tree runs, and not at the
-# platform's default of 51 ohm/um. The tree is LVT buffers only.
+# platform's default of 51 ohm/um. The tree is SLVT buffers only, which
+# took the registers' mean arrival at SS from 281 to 237 ps at the same
+# depth (runs record 016).
 set clock_wire_layer M5
-set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts_max_skew     30.0
 
 # Each SRAM's gate is taken off the clock while the tree is built and then
@@ -171,6 +175,13 @@ set sram_group_regexp {^(gen_bank\[[0-9]+\]\.u_bank)\.}
 # margin for the few picoseconds that flat timing loses against the block.
 set setup_margin     5.0
 set hold_margin      10.0
+
+# Repair times the bank loop's registers this much short of the period,
+# besides its setup margin, for the burst revision's reserve of 80 ps
+# (specification, section 8). The routed base keeps 85 ps; aimed at 85,
+# it kept 98 ps for 36 um2 more, and the outline's utilization band
+# would not hold that (runs record 016).
+set bank_reserve     75.0
 set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # The last repair pads each end under this hold slack at FF with one hold

@@ -28,12 +28,12 @@ set site_width       0.054
 set row_height       0.27
 set block_master     fse_slice
 set block_count      4
-set block_width      153.144
-set block_height     183.870
+set block_width      153.900
+set block_height     184.680
 # Channels of at most 12 um. The macro placement moves a block onto the
 # 0.048 um grid of its pin tracks, so the row pitch is a whole number of
-# both that grid and the sites (0.432 um): 382 steps, 165.024 um, which
-# leaves channels of 11.880 um and keeps every slice on both grids.
+# both that grid and the sites (0.432 um): 384 steps, 165.888 um, which
+# leaves channels of 11.988 um and keeps every slice on both grids.
 set max_channel      12.0
 set block_grid       0.432
 set block_channel    [expr {floor(($block_width + $max_channel) / $block_grid) * $block_grid - $block_width}]
@@ -41,7 +41,37 @@ set block_orient     R0
 set core_aspect      2.0
 set core_width_um    [expr {$block_count * $block_width + ($block_count - 1) * $block_channel}]
 set core_sites       [expr {round($core_width_um / $site_width)}]
-set core_rows        [expr {round($core_sites * $site_width / $core_aspect / $row_height)}]
+# The slices' bottom edge must sit where an M4 and an M6 track of the top
+# both cross the middle of the slices' 0.084 um tall M5 pins. With the
+# edge 0.006 um off the M4 tracks and the M6 via reaching past a pin's
+# top, the router left 85 faults at the pins (runs record 016). The two
+# tracks meet every 0.192 um, so the core takes the number of rows
+# nearest to half its width that puts the edge there.
+set block_pin_middle 0.042
+set pin_track_grids  {{0.012 0.048} {0.016 0.064}}
+proc off_track {y grids} {
+    set worst 0.0
+    foreach grid $grids {
+        lassign $grid offset pitch
+        set d [expr {fmod($y - $offset, $pitch)}]
+        set worst [expr {max($worst, min($d, $pitch - $d))}]
+    }
+    return $worst
+}
+set block_rows       [expr {round($block_height / $row_height)}]
+set aspect_rows      [expr {round($core_sites * $site_width / $core_aspect / $row_height)}]
+set core_rows        ""
+for {set step 0} {$step <= 32 && $core_rows eq ""} {incr step} {
+    foreach rows [list [expr {$aspect_rows - $step}] [expr {$aspect_rows + $step}]] {
+        set edge [expr {($rows - $block_rows) * $row_height}]
+        if {$core_rows eq "" && [off_track [expr {$edge + $block_pin_middle}] $pin_track_grids] < 0.005} {
+            set core_rows $rows
+        }
+    }
+}
+if {$core_rows eq ""} {
+    error "no core height within 32 rows puts the slices' pins on the M4 and M6 tracks"
+}
 set spine_height     [expr {$core_rows * $row_height - $block_height}]
 
 # The vector buffer's SRAMs stand at the east end of the spine, flush with
@@ -64,12 +94,12 @@ set tap_distance     25
 # Records enter at the west end of the spine, beside the distributor, and
 # the stream leaves on the east edge above the vector buffer, both below
 # the slice row. Each slice's scan ports stand under its middle strip
-# mouth (the slice's strip 1, 67.768 to 85.376 um from its west edge);
+# mouth (the slice's strip 1, 68.020 to 85.880 um from its west edge);
 # the register port, clocks, resets and the top's own chains stand at
 # mid-spine, west of slice 2's scan ports. Bus bits are matched with ?
 # for the brackets.
 set pin_top_margin   4.0
-set slice_scan_mouth {68.8 84.4}
+set slice_scan_mouth {69.0 84.9}
 set slice_scan_bits {
     {scan_in?[0-7]? scan_out?[0-7]?}
     {scan_in?[89]? scan_in?1[0-5]? scan_out?[89]? scan_out?1[0-5]?}
@@ -85,6 +115,8 @@ for {set slot 0} {$slot < $block_count} {incr slot} {
     lappend pin_edges [list bottom [expr {$slot_x + $begin}] [expr {$slot_x + $end}] \
                            [lindex $slice_scan_bits $slot]]
 }
+# clk stands at mid-edge, the root of the blocks' trunk.
+lappend pin_edges [list bottom [expr {$core_width_um / 2.0 - 2.0}] [expr {$core_width_um / 2.0 + 2.0}] {clk}]
 lappend pin_edges {bottom 290.0 390.0 {clk rst_n cfg_* scan_*}}
 set pin_ver_layers   {M5 M7}
 set pin_strap_clearance 0.3
@@ -125,24 +157,49 @@ set write_abstract   0
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The tree is balanced against the slices' own insertion delay from their
-# timing views, so that the registers on each side of a link see the same
-# arrival. The vector buffer's SRAMs lead their registers as in the slice.
+# The top's registers are balanced to the slices' registers, whose mean
+# arrival the slice's views run gives, so that both levels' registers
+# share one mean. The tree is SLVT buffers, as in the slice. The vector
+# buffer's SRAMs lead their registers as in the slice.
 set clock_wire_layer M5
-set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts_max_skew     30.0
 set sram_clock_pin   clk
 set sram_clock_lead  50.0
 set sram_group_regexp {^(u_vector_buffer)\.}
-set block_clock_buffer BUFx8_ASAP7_75t_L
+set block_clock_buffer BUFx8_ASAP7_75t_SL
 set block_clock_step 20.0
 
-# The record input flops lead the registers' mean by this much at SS
-# (about half of it at FF), within the 30 ps that port registers may stand
-# off the mean (runs record 006). They take the SLVT flop, whose setup at
-# SS and hold at FF are each a few ps shorter.
+# The blocks' trunk: BUFx16f cells from the clk pin, at mid-edge, up to a
+# node this far below the block pins, then along the spine with a
+# repeater at most every trunk_span. At SS a repeater costs about what
+# it saves on the 165 um to each side's node, so there is none. The top's own tree waits behind up to
+# spine_delay_limit delay buffers at its root for the blocks' registers.
+set trunk_buffer       BUFx16f_ASAP7_75t_SL
+set trunk_root_y       2.0
+set trunk_drop         8.0
+set trunk_span         200.0
+set spine_delay_buffer BUFx8_ASAP7_75t_SL
+set spine_delay_limit  12
+
+# The record input flops take the SLVT flop, whose setup at SS and hold at
+# FF are each a few ps shorter. They are clocked with the other registers:
+# a lead built by the tree cost its whole tree 70 ps of insertion delay
+# and 1,400 buffers (runs record 016).
 set port_flops       {gen_port*.u_record_port.in_*_q*}
-set port_flop_lead   24.0
+
+# Their branch (cts.tcl): leaves of this kind for each group of flops, a
+# lead on the top's registers' mean at SS, delay buffers while the flops
+# come earlier than their aim by this much, and the kinds of the tuned
+# cell, about 10 to 60 ps at SS.
+set port_clock_group  30
+set port_clock_leaf   BUFx8_ASAP7_75t_SL
+set port_clock_lead   5.0
+set port_clock_coarse 45.0
+set port_clock_fine_cells {
+    BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL
+    HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL
+}
 set port_flop_vt     SL
 
 # ----------------------------------------------------------------------------
@@ -154,12 +211,10 @@ set port_flop_vt     SL
 # than the slice (runs record 014).
 set setup_margin     10.0
 set hold_margin      10.0
-# Hold padding on the record inputs costs about twice its delay at SS, so
-# they get theirs on the routed clock alone, with a small margin.
-# Extraction then finds their lead about 20 ps (SS) shorter than the global
-# route's estimate, and the last repair pads what that leaves (runs record
-# 006).
-set port_hold_margin 3.0
+# The record inputs' hold cells are placed by design (Placement below).
+# The repair at the global route pads them only under this margin, and
+# the runs record counts what it adds there.
+set port_hold_margin 0.0
 set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # The last repair pads each end under this hold slack at FF with one hold
@@ -168,6 +223,11 @@ set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 # ones give the most delay at FF for their delay at SS.
 set eco_hold_margin     2.0
 set eco_hold_rounds     2
+
+# Before it, each setup path under this margin on the extracted wires
+# takes SLVT twins of its cells, for up to this many rounds.
+set eco_setup_margin    2.0
+set eco_setup_rounds    2
 set eco_hold_cells {
     HB1xp67_ASAP7_75t_SL {11.3 28.4}
     HB2xp67_ASAP7_75t_SL {17.1 40.9}
@@ -223,6 +283,17 @@ set place_density    0.60
 # Every signal port of the top meets a buffer first. Repair had left
 # cfg_req, cfg_ack and rst_n joined straight to logic (runs record 015).
 set port_buffer_cell BUFx2_ASAP7_75t_L
+
+# The record inputs' first flops stand at their pins, each behind its port
+# buffer and these hold cells, this far apart. Hold at FF pays a tenth of
+# the clock latency in derates against the reference register, with the
+# port flops' own offset about 38 ps, besides uncertainty and the flop's
+# hold time: about 60 ps of delay in all. Port buffer and cells give about
+# 69 ps at FF for 147 ps at SS; an HB3 in place of the second HB4 left
+# 2.0 ps of hold and 18.4 ps of setup, and this choice splits them
+# (runs record 016).
+set port_hold_cells  {HB4xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL}
+set port_flop_offset 1.5
 
 # ----------------------------------------------------------------------------
 # Floorplan check

@@ -4,6 +4,10 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
+# The bank loop's reserve, where the level keeps one, counts in repair.
+if {[info exists bank_reserve]} {
+    set ::SDC_BANK_RESERVE $bank_reserve
+}
 set ::clock_tree_built 1
 load_stage hold {slow fast}
 
@@ -50,11 +54,14 @@ report_stage_timing groute_clock
 
 global_route -start_incremental
 
-# On the routed trunks the top's deep branches slow down more than the
-# trunks to the block pins, so each block is balanced again against its
-# link registers.
+# On the routed wires the top's deep branches slow down more than the
+# trunk to the block pins, so each block is balanced again against the
+# top's registers.
 if {[info exists block_master]} {
     balance_block_clocks groute slow {estimate_parasitics -global_routing}
+}
+if {[info exists port_clock_group]} {
+    tune_port_clock groute slow {estimate_parasitics -global_routing}
 }
 
 repair_design

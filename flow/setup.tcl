@@ -11,6 +11,10 @@ set ::clock_tree_built 1
 # scan_en is held by case analysis in both modes, and a constant net gets
 # no slew repair. It is left free here so that its tree meets the slew
 # limit at every clock gate and scan flop, and its own paths stay untimed.
+# The bank loop's reserve, where the level keeps one, counts in repair.
+if {[info exists bank_reserve]} {
+    set ::SDC_BANK_RESERVE $bank_reserve
+}
 set ::SDC_SCAN_EN_FREE 1
 load_stage cts {slow fast}
 set_false_path -from [get_ports $scan_enable]

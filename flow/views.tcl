@@ -62,5 +62,13 @@ if {$view eq "abstract"} {
     set name ${level}_$view_name($view)
     write_timing_model -library_name $name -cell_name $level $stage_dir/$name.lib
     report_clock_latency > $stage_dir/$name.latency.rpt
-    puts "figure views $view clock_mean_arrival [format %.1f [mean_clock_arrival clk]]"
+
+    # The mean arrival at the registers goes beside the view: the top
+    # balances its own registers to it, and a view gives only the earliest
+    # and latest arrival.
+    set mean [format %.1f [mean_clock_arrival clk]]
+    set file [open $stage_dir/$name.clock_mean w]
+    puts $file $mean
+    close $file
+    puts "figure views $view clock_mean_arrival $mean"
 }

@@ -1,0 +1,171 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# report_size.py  Instance counts of both levels by stage
+# ----------------------------------------------------------------------------
+"""Usage: report_size.py --out DIR --block DIR --top DIR --lef LEF...
+
+Counts the instances of the synthesized netlist and of the placed and
+routed DEFs of the slice (--block) and the top, by the LEF class of their
+masters. Standard cells leave out fill and decaps (CORE SPACER) and taps
+(CORE WELLTAP, ENDCAP). SRAMs and slices are counted apart. The whole
+block is the slice times its copies in the top, plus the top."""
+
+import argparse
+import os
+import re
+import sys
+
+STAGES = (
+    ("synth", "synth/{level}.v"),
+    ("place", "place/place.def"),
+    ("final", "final/final.def"),
+)
+COLUMNS = ("std_cells", "fill", "taps", "srams", "slices")
+
+LEF_MACRO = re.compile(r"^MACRO\s+(\S+)")
+LEF_CLASS = re.compile(r"^\s*CLASS\s+([A-Z ]+?)\s*;")
+VERILOG_INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+VERILOG_KEYWORDS = {"module", "input", "output", "inout", "wire", "assign"}
+DEF_COUNT = re.compile(r"^COMPONENTS\s+(\d+)\s*;")
+DEF_COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
+
+
+def fail(message):
+    print(f"fail size: {message}")
+    sys.exit(1)
+
+
+def read_classes(lefs):
+    classes = {}
+    for lef in lefs:
+        if not os.path.isfile(lef):
+            fail(f"no LEF {lef}")
+        macro = None
+        with open(lef) as handle:
+            for line in handle:
+                found = LEF_MACRO.match(line)
+                if found:
+                    macro = found.group(1)
+                    continue
+                found = LEF_CLASS.match(line)
+                if found and macro is not None:
+                    classes[macro] = found.group(1)
+                    macro = None
+    return classes
+
+
+# ----------------------------------------------------------------------------
+# Masters of each database
+# ----------------------------------------------------------------------------
+
+def verilog_masters(path):
+    masters = []
+    with open(path) as handle:
+        for line in handle:
+            found = VERILOG_INSTANCE.match(line)
+            if found and found.group(1) not in VERILOG_KEYWORDS:
+                masters.append(found.group(1))
+    return masters
+
+
+# The declared count must match the components read, so that a line the
+# pattern misses can't shrink a figure.
+def def_masters(path):
+    declared = None
+    masters = []
+    with open(path) as handle:
+        for line in handle:
+            if declared is None:
+                found = DEF_COUNT.match(line)
+                if found:
+                    declared = int(found.group(1))
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            found = DEF_COMPONENT.match(line)
+            if found:
+                masters.append(found.group(2))
+    if declared is None:
+        fail(f"no COMPONENTS section in {path}")
+    if declared != len(masters):
+        fail(f"{path} declares {declared} components, {len(masters)} read")
+    return masters
+
+
+def classify(masters, classes, sram, block, where):
+    counts = dict.fromkeys(COLUMNS, 0)
+    for master in masters:
+        kind = classes.get(master)
+        if kind is None:
+            fail(f"master {master} of {where} is in no LEF")
+        if master == sram:
+            counts["srams"] += 1
+        elif master == block:
+            counts["slices"] += 1
+        elif kind == "CORE SPACER":
+            counts["fill"] += 1
+        elif kind in ("CORE WELLTAP", "ENDCAP") or kind.startswith("ENDCAP "):
+            counts["taps"] += 1
+        elif kind == "CORE" or kind.startswith("CORE TIE"):
+            counts["std_cells"] += 1
+        else:
+            fail(f"master {master} of {where} has class {kind}")
+    return counts
+
+
+# ----------------------------------------------------------------------------
+# Table
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(usage=__doc__)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--block", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--sram", default="fakeram_256x128")
+    parser.add_argument("--lef", nargs="+", required=True)
+    options = parser.parse_args()
+
+    classes = read_classes(options.lef)
+    block = os.path.basename(os.path.normpath(options.block))
+    top = os.path.basename(os.path.normpath(options.top))
+    if classes.get(block) != "BLOCK":
+        fail(f"no BLOCK view of {block} among the LEFs")
+
+    counts = {}
+    for level, folder in ((block, options.block), (top, options.top)):
+        for stage, pattern in STAGES:
+            path = os.path.join(folder, pattern.format(level=level))
+            if not os.path.isfile(path):
+                fail(f"no {stage} database {path}")
+            masters = verilog_masters(path) if path.endswith(".v") else def_masters(path)
+            counts[level, stage] = classify(masters, classes, options.sram, block, path)
+            if counts[level, stage]["std_cells"] == 0:
+                fail(f"no standard cells in {path}")
+
+    # The slice's copies are those that the top holds at each stage
+    for stage, _ in STAGES:
+        copies = counts[top, stage]["slices"]
+        if copies == 0:
+            fail(f"no {block} in the {stage} database of {top}")
+        whole = {column: copies * counts[block, stage][column] + counts[top, stage][column]
+                 for column in COLUMNS}
+        whole["slices"] = copies
+        counts["block", stage] = whole
+
+    os.makedirs(options.out, exist_ok=True)
+    with open(os.path.join(options.out, "size.rpt"), "w") as report:
+        report.write("Instances by LEF class of the master. Standard cells leave out fill,\n"
+                     "decaps and taps. The block row is the slice times the slices in the\n"
+                     "top, plus the top.\n\n")
+        report.write(f"{'level':<10} {'stage':<6}" + "".join(f" {column:>10}" for column in COLUMNS) + "\n")
+        for level in (block, top, "block"):
+            for stage, _ in STAGES:
+                row = counts[level, stage]
+                report.write(f"{level:<10} {stage:<6}" + "".join(f" {row[column]:>10}" for column in COLUMNS) + "\n")
+                print(f"figure size {level} {stage} std_cells {row['std_cells']} srams {row['srams']}"
+                      f" fill {row['fill']} taps {row['taps']}")
+
+
+if __name__ == "__main__":
+    main()
