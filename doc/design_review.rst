@@ -11,9 +11,12 @@ Tondela-FSE plan review
 
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second reading of the plan against the
-requirements added cases S1 to S3. Each finding that held is listed in the
-next table with its failing case, its severity, the fix now in the
-specification and the test or run that covers it.
+requirements added cases S1 to S3. A review of what landed after the first
+full pass added C1 to C7, and a review of the burst revision's
+specification against the requirements alone added B1 to B5. Each finding
+that held is listed in the next table with its failing case, its severity,
+the fix now in the specification or the flow and the test or run that
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +169,111 @@ specification and the test or run that covers it.
      - The difference is taken against the last timestamp that the operation
        ahead passes on (specification, section 4.4).
      - bank pipeline model; bench run model_cases; slice bench run pipeline
+   * - B1
+     - The run compares sat in F, which has no reserve: the 31-bit compare
+       of the gap with BURST_GAP_NS after the subtract from the SRAM data,
+       about 85 ps beyond the gap bin, and the tests of the current run
+       after the 3-to-1 word select. The 80 ps reserve of section 8 is on U.
+     - serious
+     - R registers the sign of each time difference, and F selects it beside
+       the gap with the same matches. U compares the gap with BURST_GAP_NS
+       and tests the current and longest run from its registers, beside its
+       32-bit gap compares, with one 2-to-1 mux level to each field. F makes
+       no new compare (specification, section 12.4).
+     - slice bench run burst (every source's sign); the layout's reserve
+       report on the burst revision, not yet run
+   * - B2
+     - A write of BURST_GAP_NS from a nonzero value to 0 was said to leave
+       every vector with a burst count of 0 and runs of 1, but a flow keeps
+       the count and longest run that it built before the write.
+     - minor
+     - A threshold of 0 sets the current run to 1 and leaves the burst count
+       and the longest run as they are (specification, section 12.2).
+     - slice bench run burst (threshold from 100 to 0 ns, with and without
+       later records)
+   * - B3
+     - With the gap taken as 0, the first record after 2^31 ns or more of
+       idle time joined the run. Above 2^32 ns the difference aliases, and
+       this was not stated.
+     - minor
+     - A record joins when its difference modulo 2^32 is below BURST_GAP_NS.
+       A difference of 2^31 or more, from an older timestamp or a long idle
+       time, starts a new run. The aliasing modulo 2^32 ns is stated
+       (specification, sections 12.1 and 12.2).
+     - slice bench run burst (idle of 2^31 ns or more, gaps at the
+       threshold, threshold 2^30 - 1)
+   * - B4
+     - The rule for a threshold write was given by issue and arrival times,
+       which contradicts the rule at the stage that reads the register.
+     - minor
+     - The rule is given at U, which reads the slice register, by load
+       edge: a load at edge e+2 or earlier is seen and one at e+3 or later
+       is not (specification, section 12.3).
+     - slice bench run burst (threshold write in traffic); bench run
+       same_flow; the scoreboard's window of threshold values
+   * - B5
+     - Runs were taken to be free of the sweeps with BURST_GAP_NS at or
+       below TIMEOUT_NS, but a timeout sweep can pass the bank ahead of a
+       buffered record whose gap is below the threshold and drain the flow.
+     - minor
+     - The run of a record whose gap lies within its lag L below TIMEOUT_NS
+       is stated to depend on the sweeps, and the block does not bound L
+       (specification, section 12.2).
+     - slice bench run burst (sweeps between records of a run at offsets of
+       -8 to 8 cycles), checked in either order by the scoreboard
+   * - C1
+     - The top's registers sat at 479 ps (SS) behind the ``clk`` pin and
+       the slices' registers about 50 ps later, since the slice pins were
+       balanced on the midpoint of a view's earliest and latest insertion;
+       each record input paid about a tenth of that latency in derates.
+     - serious
+     - A trunk of SLVT buffers feeds the slice pins, the top's tree waits
+       behind delay buffers for the slices' register mean, and both levels
+       use SLVT tree cells: 393.6 and 398.1 ps at SS (runs record 016).
+     - clock balance report of the flow; sign-off clocks and slack
+   * - C2
+     - Hold at FF missed by 0.77 ps on a record input, whose one hold cell
+       cost more setup at SS than the end had; the flop stood away from
+       its pin and its clock moved with each placement.
+     - serious
+     - The first flops stand at their pins behind their port buffer and two
+       hold cells chosen by design, on a clock branch of their own tuned to
+       lead the top's mean by about 5 ps (runs record 016).
+     - sign-off slack, both modes
+   * - C3
+     - The flat run counted the port budgets from the mean of all
+       registers, 47 ps after the top's own mean that sign-off and the
+       integration notes use.
+     - minor
+     - The flat run reads the reference register that the top's own
+       constraints chose; the two means now lie 8 ps apart (integration
+       notes, section 3).
+     - flat timing, both modes at SS and FF
+   * - C4
+     - The flow gate counted 40 unconstrained endpoints: the reserved record
+       inputs, which drive nothing once synthesis removes their flops.
+     - minor
+     - The gate counts an input port whose net reaches no cell apart, as it
+       starts and ends no path.
+     - flow gate (fails on an output without a delay)
+   * - C5
+     - The project compared the outlines and pins of two DEFs itself, a
+       check that the sign-off command makes under ``[frozen]``.
+     - minor
+     - The comparison and its make target are removed.
+     - sign-off frozen check of the burst levels
+   * - C6
+     - No run measured the 80 ps reserve of the bank loop; on the first
+       slice of the new outline it was 16.8 ps.
+     - serious
+     - Repair times the loop's registers 75 ps short of the period; the
+       routed slice keeps at least 85.4 ps in every bank (runs record 016).
+     - make reserve (in CI)
+   * - C7
+     - The plan's size of about 280,000 placed instances and 62,000 a slice
+       was never measured.
+     - minor
+     - The size is counted at each stage and the plan's figure corrected to
+       the measured one: 180,289 placed and 241,498 routed standard cells
+       for the block (specification, section 1).
+     - make size

@@ -72,7 +72,8 @@ Records of one flow on different ports         Counted in the order in which the
                                                gaps, minima and maxima, and last timestamp.
                                                Counts and byte sums are exact in any order.
 A record older than the flow's last            Gap 0. The record's timestamp becomes the last
-timestamp                                      timestamp.
+timestamp                                      timestamp. In the burst revision it starts a new
+                                               run.
 An end-of-flow record followed by records      The flow drains with every record up to and
 of the flow                                    including the end-of-flow record; later records
                                                start a new flow.
@@ -97,6 +98,18 @@ vector is ready. While ``axis_tready`` is low, vectors wait in the vector
 buffer, drain links and drain registers, and then records back up through the
 credits. Nothing is lost. Vectors leave in the order given in the
 specification, section 3.4.
+
+Vector bits 383:356 hold the burst fields, which the next table lists. The
+base revision sends them as zero. Their rules are given in the
+specification, section 12.
+
+=========  ============  ============================================
+Bits       Field         Burst revision
+=========  ============  ============================================
+367:356    burst count   runs that reached two records, up to 4,095
+375:368    current run   records in the last record's run, up to 255
+383:376    longest run   largest current run of the flow, up to 255
+=========  ============  ============================================
 
 4. Register port
 ================
@@ -135,7 +148,9 @@ Addr     Name                Kind  Reset         Content
 0x04     TIMEOUT_NS          RW    0x05F5E100    [29:0] timeout, ns (100 ms)
 0x05     SWEEP_INTERVAL      RW    0x00000400    [23:0] cycles between requests to each
                                                  slice; 0 acts as 1
-0x06     BURST_GAP_NS        RW    0             reserved in the base: reads 0
+0x06     BURST_GAP_NS        RW    0             [29:0] burst gap threshold, ns (burst
+                                                 revision); the base reads 0 and
+                                                 ignores writes
 0x07     NOW                 RO    0             ``now``, integer ns
 0x08+n   RECORD_COUNT n      RO    0             records accepted on port n, n 0 to 7,
                                                  modulo 2^32
@@ -147,7 +162,9 @@ With ``BANKS`` = 4 every flow address is served, so the block has no address
 error to count. VECTOR_LEVEL is the number of vectors in the vector buffer,
 from 0 to 256. A write to TIMEOUT_NS reaches the slices within 8 cycles of
 the acknowledge; a sweep request that is already on its way uses the old
-value.
+value. In the burst revision a write to BURST_GAP_NS reaches the slices in
+the same way, and a record uses the value that its slice holds when the
+bank pipeline's U stage works on the record (specification, section 12.3).
 
 4.3 Collisions
 --------------
@@ -170,19 +187,19 @@ The outcome of each reset at each port is given in the next table. Both
 resets assert asynchronously at the pins, and their releases are
 synchronized.
 
-======================  ===============================================  ===============================================
-Port                    ``rst_n`` asserted (core reset)                   ``cfg_rst_n`` asserted alone
-======================  ===============================================  ===============================================
-``rec_``                Every credit is void. ``rec_credit`` stays low    No effect.
+======================  ==================================================  ==================================================
+Port                    ``rst_n`` asserted (core reset)                     ``cfg_rst_n`` asserted alone
+======================  ==================================================  ==================================================
+``rec_``                Every credit is void. ``rec_credit`` stays low      No effect.
                         until initialisation ends, 8 pulses a port then.
-``axis_``               ``axis_tvalid`` low; a vector in transfer is      No effect.
+``axis_``               ``axis_tvalid`` low; a vector in transfer is        No effect.
                         cut off.
-``cfg_``                ``cfg_ack`` low. A pending access completes        ``cfg_ack`` low. The core completes or drops
-                        after initialisation.                             the access it holds without acknowledging it.
-                                                                          The master may start a new access once the
-                                                                          reset has ended.
-Registers               Reset values.                                     Unchanged.
-======================  ===============================================  ===============================================
+``cfg_``                ``cfg_ack`` low. A pending access completes         ``cfg_ack`` low. The core completes or drops
+                        after initialisation.                               the access it holds without acknowledging it.
+                                                                            The master may start a new access once the
+                                                                            reset has ended.
+Registers               Reset values.                                       Unchanged.
+======================  ==================================================  ==================================================
 
 ``cfg_ack`` is the acknowledge register gated by both resets, so it falls as
 soon as either reset asserts, not on a ``cfg_clk`` edge.

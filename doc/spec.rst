@@ -37,7 +37,15 @@ Export rate                    1 vector every 3 cycles (450 M vectors/s)
 SRAMs                          51 ``fakeram_256x128`` (4 x 12 + 3)
 Levels                         ``fse_slice`` (hardened, 4 copies), ``fse_top``
 Modes                          ``func``; ``shift`` (both clocks 10 ns)
+Standard cells, placed         33,829 a slice, 44,973 top, 180,289 in all
+Standard cells, routed         45,044 a slice, 61,322 top, 241,498 in all
 =============================  ==============================================
+
+The plan gave about 62,000 placed instances a slice and 280,000 for the
+block. The counts above are measured (runs record 016), without fill and
+taps, with ``BANKS`` at the top of its range and the function complete,
+and they replace the planned size; nothing was added to reach a size.
+Synthesis gives 31,094 cells a slice and 38,280 at the top.
 
 2. Data formats
 ===============
@@ -434,14 +442,14 @@ The port budgets at the top are the specification's. The next table shows
 what each leaves inside the block at 740.74 ps, before 22 ps of uncertainty
 and the 5% derate.
 
-================  ===================  =====================================
-Interface         Outside              Inside
-================  ===================  =====================================
-``rec_`` inputs   482 ps               259 ps, pin to first flop
-``rec_credit``    482 ps               259 ps, flop to pin
-``axis_``         45% (333 ps)         407 ps
-``cfg_``          40% of 4 ns (1.6 ns) 2.4 ns
-================  ===================  =====================================
+================  ====================  =====================================
+Interface         Outside               Inside
+================  ====================  =====================================
+``rec_`` inputs   482 ps                259 ps, pin to first flop
+``rec_credit``    482 ps                259 ps, flop to pin
+``axis_``         45% (333 ps)          407 ps
+``cfg_``          40% of 4 ns (1.6 ns)  2.4 ns
+================  ====================  =====================================
 
 The slice ports are registered on both sides, so each top-to-slice link is a
 path between registers. Its wire and repeaters may use at most 60% of the
@@ -536,24 +544,31 @@ Static IR drop is limited to 3% a rail, shared as 0.8% inside a slice and
 11. Clock structure
 ===================
 
-Each slice builds its own tree behind its ``clk`` pin. The tree's wires are
-estimated on M5, and the SRAM clocks, each behind its ICG, are taken up their
-branches by whole buffer stages so that they lead the bank registers, by 21
-to 46 ps at SS. Hold at the SRAM inputs is checked at FF and padded where the
-lead is short. The slice's mean register clock arrival is 258 ps at SS,
-196 ps at TT and 161 ps at FF, as its timing views give it.
+Each slice builds its own tree of SLVT buffers behind its ``clk`` pin. The
+tree's wires are estimated on M5, and the SRAM clocks, each behind its ICG,
+are taken up their branches by whole buffer stages so that they lead the
+bank registers by about 50 ps at SS. Hold at the SRAM inputs is checked at
+FF and padded where the lead is short. The slice's mean register clock
+arrival is 237.7 ps at SS, 183.8 ps at TT and 154.4 ps at FF behind its
+pin; its views' run writes that mean beside each timing view.
 
-The top's tree is balanced against the slices' insertion delay on extracted
-wires, with delay buffers ahead of each slice's clock pin, so that the
-slices' registers and the top's registers on each link see the same
-arrival, within 16.4 ps at SS (one delay buffer is about 28 ps). The top's
-registers sit at a mean latency of 479 ps at SS and 293 ps at FF, and the
-top's port budgets count from that mean. The slices' registers sit later,
-so the mean of all registers of the block is about 526 ps at SS. The first
-flops after the record pins are clocked about 18 ps ahead of the top's mean
-and padded for hold on the routed clock only, because the timer gives their
-paths no common-path credit on that latency and each picosecond of hold
-delay at FF costs about two at SS (runs records 006, 014 and 015).
+The top feeds the slices from a trunk of SLVT BUFx16f cells: from the
+``clk`` pin at mid-edge on the south side to a node below the slice row,
+and from there to one node for each side, which drives its two slices'
+pins. The trunk is kept from repair. The top's own registers are clocked
+by the builder's tree behind delay buffers beside the pin, which set their
+mean on that of the slices' registers (pin arrival plus the slice's own
+mean). The global route and the last repair balance each slice again
+against the top's registers with delay buffers ahead of its pin. The
+top's registers sit at a mean latency of 393.6 ps at SS and 261.7 ps at
+FF, the slices' registers at 398.1 and 272.1 ps, and the top's port
+budgets count from the top's own mean (runs record 016).
+
+The first flops after the record pins stand at their pins, each behind
+its port buffer and two hold cells chosen for the window between setup at
+SS and hold at FF, which the 5% derates on about 400 ps of latency narrow
+to about 20 ps. They hang on a branch of their own from the ``clk`` pin,
+tuned so that they lead the top's mean by about 5 ps at SS.
 
 12. Burst revision
 ==================
@@ -562,4 +577,132 @@ The burst revision is a patch on a copy of the base, with the same outlines,
 slice pins and top pins. It adds BURST_GAP_NS, the run logic in the banks
 and the burst fields of the word and the vector. The base reserves the word
 bits 368:341, the vector bits 383:356, register address 0x06, ``ctl_``
-address 1 and 80 ps of U-stage slack.
+address 1 and 80 ps of U-stage slack. In the base these fields read zero.
+The burst revision's ID is 0x46534502.
+
+12.1 Runs and bursts
+--------------------
+
+A record of a valid flow joins the flow's current run when its difference
+D, the record's timestamp minus the flow's last timestamp modulo 2^32, is
+below BURST_GAP_NS. Section 2.4 takes the gap G from the same difference,
+but takes a difference of 2^31 or more as 0. Any other record starts a new
+run of one record, and so does the first record of a flow. A burst is a run
+of two records or more. The burst fields count runs as the next table
+gives.
+
+=============  ====  =====================================================
+Field          Bits  Content
+=============  ====  =====================================================
+burst count    12    runs of the flow that have reached two records
+current run    8     records in the run that the flow's last record is in
+longest run    8     largest current run since the flow started
+=============  ====  =====================================================
+
+Each record updates the fields in its own record update (section 2.4), as
+the next table shows.
+
+====================  ===========================  =============  ===================================
+Record                Burst count                  Current run    Longest run
+====================  ===========================  =============  ===================================
+first of a flow       0                            1              1
+D < BURST_GAP_NS      adds 1 if current run was 1  adds 1         takes the new current run if larger
+D >= BURST_GAP_NS     unchanged                    1              unchanged
+====================  ===========================  =============  ===================================
+
+Every field saturates at all ones: the burst count at 4,095 and both runs
+at 255. A current run at 255 stays there while records join it, and a
+record that does not join sets it to 1 as usual. A valid word therefore
+always holds runs of at least 1, and its burst count is 0 exactly when its
+longest run is 1.
+
+A burst is counted when its run reaches two records, not when the run ends.
+A drained vector then counts the run in progress like any other, whether
+the flow ends on an end-of-flow record, a timeout or a flush, and the drain
+path needs no logic to close an open run. The count also needs no more in
+U than a test of whether the current run was 1.
+
+12.2 Special cases
+------------------
+
+- A threshold of 0, the reset value, lets no record join. Each record then
+  sets the current run to 1 and leaves the burst count and the longest run
+  as they are. A flow whose records all met a threshold of 0 holds a burst
+  count of 0 and runs of 1, but a flow that grew runs before BURST_GAP_NS
+  was written to 0 keeps its burst count and longest run.
+- A record with the flow's last timestamp (D = 0) joins under any threshold
+  above 0.
+- A record with an older timestamp, or the first record after 2^31 ns
+  (2.1 s) or more of idle time, has a D of 2^31 or more. Its gap G is 0,
+  but D is above any threshold, since BURST_GAP_NS holds 30 bits, so the
+  record starts a new run. Records of one flow that reach the bank out of
+  timestamp order therefore split a run. A test of the reversed difference
+  would join them, but it would add a second subtract and compare to the
+  bank loop, so the block does not make it.
+- D is modulo 2^32 ns (4.3 s), as the timestamps are. An idle time I gives
+  D = I modulo 2^32, so with sweeps disabled a record after n x 2^32 ns plus
+  less than BURST_GAP_NS of idle time joins the run. With sweeps running,
+  such a flow times out first (section 3.3).
+- An end-of-flow record updates the run before the flow drains, so its
+  vector counts that record. The next record of the flow starts a new flow.
+- A sweep that misses changes no field, so a run goes on across it. A sweep
+  that hits drains the run as it stands, and the next record starts a new
+  flow. A run cut by a flush is counted in the second vector too once its
+  records after the flush reach two.
+- A record and a timeout sweep of one flow can pass the bank in either
+  order (interface document, section 2.2). A sweep that passes ahead of a
+  record, with a ``now`` that is L ahead of the record's timestamp, drains
+  the flow when the record's gap exceeds TIMEOUT_NS minus L, and the record
+  then starts a new flow and a new run. The run of a record whose gap lies
+  within L below TIMEOUT_NS therefore depends on the sweeps, whatever
+  BURST_GAP_NS is. The block does not bound L, since records wait in the
+  buffers while the export is held up. A BURST_GAP_NS that stays below
+  TIMEOUT_NS by more than the largest L that software expects keeps the
+  runs clear of the timeouts. With BURST_GAP_NS above TIMEOUT_NS, the run
+  of a record whose gap lies between the two depends on the sweeps in any
+  case.
+- Records of one flow on different ports are counted in a free order
+  (interface document, section 2.2), and the runs follow that order as the
+  gaps do.
+
+12.3 Threshold writes
+---------------------
+
+BURST_GAP_NS holds 30 bits and resets to 0 with ``rst_n``. The register
+file sends each write to the four slices as a ``ctl_`` write to address 1
+with bits 31:30 zero, as it does for TIMEOUT_NS, and each slice holds the
+value in its own register. A write reaches every slice within 8 cycles of
+the acknowledge.
+
+U compares a record's D with the value that the slice register holds in
+the cycle in which U works on the record, between the edges that load the
+record into F and into U (e+2 and e+3 in section 4.3). A load of the slice
+register at edge e+2 or earlier is therefore seen by the record, and a load
+at e+3 or later is not. A record that its bank loads into F 8 cycles or
+more after the acknowledge uses the new value, and one loaded into U no
+later than the edge at which the register file performs the write uses the
+old. Records of one flow pass U in order, so after one record of a flow has
+used a new value, every later record of that flow uses it too. The run
+fields are never recomputed, so a run that grew under the old value goes on
+under the new one.
+
+12.4 Pipeline
+-------------
+
+The registers R, F, U and W hold the 369 bits of word that the revision
+uses, and the spare bits 383:369 are written as zero. R registers the sign
+of each time difference that it takes against F and U, the bit that sets a
+gap to 0, and F takes the sign of its own difference against the SRAM
+data. F selects the sign of the gap's source with the same registered
+matches as the gap, beside the gap select, and registers it with the gap.
+F makes no new compare.
+
+U compares the gap from F with BURST_GAP_NS, with a set sign counting as
+not below, and tests whether the current run is 1 and whether it is at
+least the longest run. These compares start from registers, side by side
+with U's 32-bit compares of the minimum and maximum gap, and each result
+selects a field or its increment in one 2-to-1 mux level. The run logic
+thus lies on the update from F to U, where section 8 keeps the reserve.
+The run fields travel in the forwarded word and change neither the word
+select nor the write skip, so forwarding and write skipping are those of
+section 4.4.
