@@ -131,8 +131,11 @@ vars_sections = awk -v want='$(1)' 'BEGIN { n = split(want, list, " "); for (i =
 
 synth_INPUTS        := $(RTL_FILES) $(SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk
 synth_SETTINGS      := $(SYNTH_SETTINGS) $(BLACKBOXES) $(SLOW_LIBS) $(MACRO_LIBS)
+# A revision takes its pins from its base's DEF (PINS_DEF).
+PINS_DEF ?=
+export PINS_DEF
 floorplan_INPUTS    := $(OUT)/synth/$(LEVEL).v $(FLOW_DIR)/floorplan.tcl $(LAYOUT_COMMON) \
-                       $(filter-out $(SRAM_LEF),$(MACRO_LEFS))
+                       $(filter-out $(SRAM_LEF),$(MACRO_LEFS)) $(PINS_DEF)
 pdn_INPUTS          := $(OUT)/floorplan/floorplan.odb $(FLOW_DIR)/pdn.tcl $(LAYOUT_COMMON)
 scan_swap_INPUTS    := $(OUT)/pdn/pdn.odb $(FLOW_DIR)/scan_swap.tcl $(LAYOUT_COMMON)
 global_place_INPUTS := $(OUT)/scan_swap/scan_swap.odb $(FLOW_DIR)/global_place.tcl $(LAYOUT_COMMON)
@@ -564,6 +567,31 @@ scan-shift:
 	  $(SCAN_OUT)/scan_shift_tb.sv,$(SCAN_OUT)/scan_shift.log,$(SIM_NETLIST_OPTIONS))
 
 # ----------------------------------------------------------------------------
+# Burst revision
+# ----------------------------------------------------------------------------
+
+# The patch applied to a copy of the sources, and both levels laid out in
+# a build folder of their own from the copy, with the base's pins. Both
+# run from the base's finished layout.
+BURST_BUILD := $(BUILD)/burst
+BURST_SRC   := $(BURST_BUILD)/src
+
+.PHONY: burst-src burst-flow
+
+burst-src:
+	eco/burst/apply.sh $(BURST_SRC)
+
+burst-flow: burst-src
+	$(MAKE) handoff LEVEL=fse_slice BUILD=$(BURST_BUILD) RTL_DIR=$(BURST_SRC)/rtl \
+	  PINS_DEF=$(BUILD)/fse_slice/final.def
+	$(MAKE) gate LEVEL=fse_slice BUILD=$(BURST_BUILD) RTL_DIR=$(BURST_SRC)/rtl \
+	  PINS_DEF=$(BUILD)/fse_slice/final.def
+	$(MAKE) handoff LEVEL=fse_top BUILD=$(BURST_BUILD) RTL_DIR=$(BURST_SRC)/rtl \
+	  PINS_DEF=$(BUILD)/fse_top/final.def
+	$(MAKE) gate LEVEL=fse_top BUILD=$(BURST_BUILD) RTL_DIR=$(BURST_SRC)/rtl \
+	  PINS_DEF=$(BUILD)/fse_top/final.def
+
+# ----------------------------------------------------------------------------
 # Checks of every landing and the sign-off
 # ----------------------------------------------------------------------------
 
@@ -574,6 +602,11 @@ scan-shift:
 CI_OUT     := $(BUILD)/ci
 CI_RESULTS := $(CI_OUT)/results.txt
 CI_JOBS    ?= 4
+
+# A comma inside a call's argument would split it, so the list of
+# sign-off checks is spelled through a variable.
+comma := ,
+CI_FUNCTION_CHECKS := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 
 define ci_step
 	@mkdir -p $(CI_OUT)
@@ -592,9 +625,9 @@ ci:
 
 ci-function:
 	$(call ci_step,function_fse_slice,signoff run signoff/fse_slice.toml -j $(CI_JOBS) \
-	  --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_fse_slice)
+	  --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function_fse_slice)
 	$(call ci_step,function_fse_top,signoff run signoff/fse_top.toml -j $(CI_JOBS) \
-	  --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_fse_top)
+	  --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function_fse_top)
 	$(call ci_step,xcheck,$(MAKE) xcheck)
 	$(call ci_step,saturation,$(MAKE) saturation)
 

@@ -216,6 +216,50 @@ foreach stripe $pdn_core_stripes {
 }
 puts "figure floorplan pin_strap_exclusions $excluded"
 
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+# A revision takes every signal pin from its base's DEF, shapes and places
+# as they are, since its netlist would draw another order.
+proc copy_pins {def_file} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set text [read [set file [open $def_file]]]
+    close $file
+    if {![regexp {\nPINS [0-9]+ ;(.*?)\nEND PINS} $text -> pins]} {
+        error "$def_file: no PINS section"
+    }
+    set copied 0
+    foreach entry [regexp -all -inline {\n\s+- [^;]*;} $pins] {
+        if {![regexp {^\s*- (\S+) \+ NET} $entry -> name] || [regexp {USE (POWER|GROUND)} $entry]} {
+            continue
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "$def_file: pin $name is not a port of the design"
+        }
+        if {![regexp {\+ LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)\s+\+ (?:PLACED|FIXED) \( (-?[0-9]+) (-?[0-9]+) \) N} \
+                  $entry -> layer x1 y1 x2 y2 x y]} {
+            error "$def_file: pin $name has no single shape placed in N"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] \
+            [expr {$x + $x2}] [expr {$y + $y2}]
+        $bpin setPlacementStatus PLACED
+        incr copied
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+            error "port [$bterm getName] has no pin in $def_file"
+        }
+    }
+    puts "figure floorplan pins_copied $copied"
+}
+
+if {[info exists ::env(PINS_DEF)] && $::env(PINS_DEF) ne ""} {
+    copy_pins $::env(PINS_DEF)
+} else {
+    place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+}
 
 save_stage floorplan

@@ -11,9 +11,9 @@ patience = 2
 burst_src = "build/burst/src"
 
 [files]
-synth = "build/fse_slice_burst/synth.v"
-def   = "build/fse_slice_burst/final.def"
-gds   = "build/fse_slice_burst/final.gds"
+synth = "build/burst/fse_slice/synth.v"
+def   = "build/burst/fse_slice/final.def"
+gds   = "build/burst/fse_slice/final.gds"
 
 # The revision keeps the base's outline and every pin, in place and order
 [frozen]

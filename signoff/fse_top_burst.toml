@@ -11,9 +11,9 @@ patience = 3
 burst_src = "build/burst/src"
 
 [files]
-synth = "build/fse_top_burst/synth.v"
-def   = "build/fse_top_burst/final.def"
-gds   = "build/fse_top_burst/final.gds"
+synth = "build/burst/fse_top/synth.v"
+def   = "build/burst/fse_top/final.def"
+gds   = "build/burst/fse_top/final.gds"
 
 # The revision keeps the base's outline and every pin, in place and order
 [frozen]
@@ -45,9 +45,9 @@ name = "fakeram_256x128"
 # Hardened burst slice, u_slice0 to u_slice3, from its own level's build
 [[macro]]
 name = "fse_slice"
-lef  = "build/fse_slice_burst/views/fse_slice.lef"
-gds  = "build/fse_slice_burst/final.gds"
-lib  = { slow = "build/fse_slice_burst/views/fse_slice_ss.lib", typical = "build/fse_slice_burst/views/fse_slice_tt.lib", fast = "build/fse_slice_burst/views/fse_slice_ff.lib" }
+lef  = "build/burst/fse_slice/views/fse_slice.lef"
+gds  = "build/burst/fse_slice/final.gds"
+lib  = { slow = "build/burst/fse_slice/views/fse_slice_ss.lib", typical = "build/burst/fse_slice/views/fse_slice_tt.lib", fast = "build/burst/fse_slice/views/fse_slice_ff.lib" }
 
 # ----------------------------------------------------------------------------
 # Register-port crossing
