@@ -223,6 +223,13 @@ utilization, so 75 ps was kept. Run 016 per bank::
 The worst path runs from ``f_gap_q`` to ``u_word_q``, the minimum-gap
 compare and its select. No RTL change was needed.
 
+A weakness found later (runs record 017): the slice's port delays count
+from the register nearest the mean arrival, which in the repair stages was
+a bank loop register, so the port paths were repaired against the reserve
+too. Sign-off and the views do not carry the reserve, and the base's port
+paths met it, so the layout stands; the repair did more than it needed on
+them.
+
 7. Last repair
 ==============
 
