@@ -217,13 +217,16 @@ $(OUT)/final.def: $(OUT)/final/final.odb
 $(OUT)/synth.v: $(OUT)/synth/$(LEVEL).v
 	cp $< $@
 
-# A partition's abstract, and one timing view a corner, each corner in a
-# session of its own so that no view takes another corner's delays.
+# A level's abstract, one timing view a corner, each corner in a session
+# of its own so that no view takes another corner's delays, and the
+# constraints of each mode as the layout's timer reads them.
 VIEW_CORNERS := slow typical fast
 view_name_slow    := ss
 view_name_typical := tt
 view_name_fast    := ff
-VIEWS := $(OUT)/views/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(LEVEL)_$(view_name_$(corner)).lib)
+VIEW_MODES   := func shift
+VIEWS := $(OUT)/views/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(LEVEL)_$(view_name_$(corner)).lib) \
+         $(foreach mode,$(VIEW_MODES),$(OUT)/views/$(LEVEL)_$(mode).sdc)
 
 $(OUT)/views/$(LEVEL).lef: $(OUT)/final/final.odb $(FLOW_DIR)/views.tcl $(LAYOUT_COMMON)
 	$(call layout_run,$(FLOW_DIR)/views.tcl,$(OUT)/views,abstract)
@@ -232,6 +235,10 @@ $(foreach corner,$(VIEW_CORNERS),$(eval \
 $(OUT)/views/$(LEVEL)_$(view_name_$(corner)).lib: $(OUT)/final/final.odb $(FLOW_DIR)/views.tcl $(LAYOUT_COMMON) ; \
 	$$(call layout_run,$(FLOW_DIR)/views.tcl,$(OUT)/views,$(corner))))
 
+$(foreach mode,$(VIEW_MODES),$(eval \
+$(OUT)/views/$(LEVEL)_$(mode).sdc: $(OUT)/final/final.odb $(FLOW_DIR)/views.tcl $(LAYOUT_COMMON) ; \
+	$$(call layout_run,$(FLOW_DIR)/views.tcl,$(OUT)/views,sdc_$(mode))))
+
 # Each timing view's run writes the register mean beside it.
 $(foreach corner,$(VIEW_CORNERS),$(eval \
 $(OUT)/views/$(LEVEL)_$(view_name_$(corner)).clock_mean: $(OUT)/views/$(LEVEL)_$(view_name_$(corner)).lib ; \
@@ -239,9 +246,12 @@ $(OUT)/views/$(LEVEL)_$(view_name_$(corner)).clock_mean: $(OUT)/views/$(LEVEL)_$
 
 views: $(VIEWS) $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(LEVEL)_$(view_name_$(corner)).clock_mean)
 
-# A partition hands off its views with its layout; the views are defined
-# above, since make expands a rule's prerequisites where it reads them.
-handoff: $(GDS) $(OUT)/final.def $(OUT)/synth.v $(if $(filter fse_slice,$(LEVEL)),views)
+# Each level hands off its views with its layout: GDS, final netlist and
+# DEF, one SPEF (the kit has one set of extraction rules for every
+# corner), the abstract, a timing view a corner and the constraints of each
+# mode. The views are defined above, since make expands a rule's
+# prerequisites where it reads them.
+handoff: $(GDS) $(OUT)/final.def $(OUT)/synth.v views
 
 # ----------------------------------------------------------------------------
 # Pictures

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# views.tcl  Abstract and timing views of a partition
+# views.tcl  Abstract, timing views and constraints of a level
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
@@ -46,6 +46,19 @@ if {$view eq "abstract"} {
     close $target
     file delete $stage_dir/$level.lef.full
     puts "figure views abstract_blockages_clipped $clipped"
+} elseif {[regexp {^sdc_(\w+)$} $view -> mode]} {
+    # ------------------------------------------------------------------------
+    # Constraints of one mode
+    # ------------------------------------------------------------------------
+
+    # Written behind the tree, with the port delays counted from the
+    # reference register that the layout's own registers give.
+    set ::clock_tree_built 1
+    set ::SIGNOFF_MODE     $mode
+    load_stage final
+    read_spef $out_dir/final/$level.spef
+    write_sdc $stage_dir/${level}_$mode.sdc
+    puts "figure views sdc_$mode written"
 } else {
     # ------------------------------------------------------------------------
     # Timing view of one corner
