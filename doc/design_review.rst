@@ -229,7 +229,7 @@ covers it.
      - serious
      - A trunk of SLVT buffers feeds the slice pins, the top's tree waits
        behind delay buffers for the slices' register mean, and both levels
-       use SLVT tree cells: 393.6 and 398.1 ps at SS (runs record 016).
+       use SLVT tree cells: 393.3 and 400.7 ps at SS (runs record 016).
      - clock balance report of the flow; sign-off clocks and slack
    * - C2
      - Hold at FF missed by 0.77 ps on a record input, whose one hold cell
@@ -246,7 +246,7 @@ covers it.
        integration notes use.
      - minor
      - The flat run reads the reference register that the top's own
-       constraints chose; the two means now lie 8 ps apart (integration
+       constraints chose; the two means now lie 9 ps apart (integration
        notes, section 3).
      - flat timing, both modes at SS and FF
    * - C4
@@ -274,6 +274,6 @@ covers it.
        was never measured.
      - minor
      - The size is counted at each stage and the plan's figure corrected to
-       the measured one: 180,289 placed and 241,498 routed standard cells
+       the measured one: 180,301 placed and 243,241 routed standard cells
        for the block (specification, section 1).
      - make size

@@ -46,13 +46,13 @@ revision keeps the outline and every pin position.
 ====================
 
 ``clk`` and ``cfg_clk`` are asynchronous. The top's registers sit at a mean
-clock latency of 393.6 ps at SS and 261.7 ps at FF behind the ``clk`` pin,
-and the slices' registers at 398.1 and 272.1 ps, so the chip's tree must
+clock latency of 393.3 ps at SS and 262.2 ps at FF behind the ``clk`` pin,
+and the slices' registers at 400.7 and 272.6 ps, so the chip's tree must
 account for about 395 ps (SS) of insertion delay at the pin. The port
 budgets of the specification count from the register nearest the mean of
 the top's own registers, at each corner; chip integration balances the
 lookup block and the DMA block to that reference. Timed flat with the
-slices, the mean of all registers lies 8.2 ps (SS) and 10.5 ps (FF) later,
+slices, the mean of all registers lies 8.8 ps (SS) and 9.5 ps (FF) later,
 and the flat run keeps the top's reference (runs record 016). In scan shift both clocks run at 10 ns with ``scan_en``
 high and both resets held inactive.
 

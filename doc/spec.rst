@@ -37,15 +37,15 @@ Export rate                    1 vector every 3 cycles (450 M vectors/s)
 SRAMs                          51 ``fakeram_256x128`` (4 x 12 + 3)
 Levels                         ``fse_slice`` (hardened, 4 copies), ``fse_top``
 Modes                          ``func``; ``shift`` (both clocks 10 ns)
-Standard cells, placed         33,829 a slice, 44,973 top, 180,289 in all
-Standard cells, routed         45,044 a slice, 61,322 top, 241,498 in all
+Standard cells, placed         33,829 a slice, 44,985 top, 180,301 in all
+Standard cells, routed         45,044 a slice, 63,065 top, 243,241 in all
 =============================  ==============================================
 
 The plan gave about 62,000 placed instances a slice and 280,000 for the
 block. The counts above are measured (runs record 016), without fill and
 taps, with ``BANKS`` at the top of its range and the function complete,
 and they replace the planned size; nothing was added to reach a size.
-Synthesis gives 31,094 cells a slice and 38,280 at the top.
+Synthesis gives 31,094 cells a slice and 38,325 at the top.
 
 2. Data formats
 ===============
@@ -560,8 +560,8 @@ by the builder's tree behind delay buffers beside the pin, which set their
 mean on that of the slices' registers (pin arrival plus the slice's own
 mean). The global route and the last repair balance each slice again
 against the top's registers with delay buffers ahead of its pin. The
-top's registers sit at a mean latency of 393.6 ps at SS and 261.7 ps at
-FF, the slices' registers at 398.1 and 272.1 ps, and the top's port
+top's registers sit at a mean latency of 393.3 ps at SS and 262.2 ps at
+FF, the slices' registers at 400.7 and 272.6 ps, and the top's port
 budgets count from the top's own mean (runs record 016).
 
 The first flops after the record pins stand at their pins, each behind

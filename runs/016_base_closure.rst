@@ -10,9 +10,13 @@ This record covers the runs that took the base revision from the first
 full pass (runs record 015) to its sign-off runs: the slice's new outline,
 the top's clock structure, the record inputs, the flat run's port
 reference, the flow gate, the bank loop's reserve and the size count.
-Every layout figure is from the flow at THREADS = 8 (results repeat exactly
-at that count), at the final stage on extracted parasitics unless a stage
-is named. Sign-off lines are in section 9.
+Layout figures of run 016 are from the clean build of ``make signoff`` at
+commit 59d23ab, at THREADS = 8, at the final stage on extracted parasitics
+unless a stage is named; the experiments before it were made in the
+working build. The working build's top, whose synthesis gave 38,280 cells
+against 38,325 in the clean build, read +9.1 ps of setup and +3.9 ps of
+hold in the flow, the clean build +4.9 and +5.5 ps, so a result repeats
+only from a clean build. Sign-off lines are in section 9.
 
 1. Slice outline
 ================
@@ -94,7 +98,7 @@ side nodes cost about what they save at SS (trunk delay 201 ps with them,
 197 without, on estimates), so there are none. The trunk's cells and nets
 are kept from repair. The top's registers then came earlier than the
 slices', so the builder's tree waits behind delay buffers beside the clk
-pin (five BUFx8) until its mean meets that of the slices' registers, taken
+pin (four BUFx8) until its mean meets that of the slices' registers, taken
 as the pin arrival plus the slice's own register mean, which the slice's
 views run now writes beside each view. The global route and the last
 repair balance each slice again against the top's registers.
@@ -102,16 +106,16 @@ repair balance each slice again against the top's registers.
 ==============================  ===========  ===========  ===========  ===========
 Mean clock arrival              Before, SS   Before, FF   Run 016, SS  Run 016, FF
 ==============================  ===========  ===========  ===========  ===========
-Top's own registers             479.3 ps     292.9 ps     393.6 ps     261.7 ps
-Slices' registers               526 to 544   n/a          398.1 ps     272.1 ps
-All registers (flat run)        526 ps       n/a          401.8 ps     272.3 ps
-Slice clock pins                245 to 263   150 to 158   148 to 168   111 to 122
+Top's own registers             479.3 ps     292.9 ps     393.3 ps     262.2 ps
+Slices' registers               526 to 544   n/a          400.7 ps     272.6 ps
+All registers (flat run)        526 ps       n/a          402.1 ps     271.8 ps
+Slice clock pins                245 to 263   150 to 158   145 to 172   108 to 125
 ==============================  ===========  ===========  ===========  ===========
 
-The slices' mean now lies 4.4 ps after the top's at SS and 10.4 ps at FF,
+The slices' mean now lies 7.3 ps after the top's at SS and 10.4 ps at FF,
 where the wire-heavy trunk speeds up less than the cells of the top's
 tree. The top's insertion delay fell by 86 ps at SS (18%) and the slices'
-registers' by about 135 ps.
+registers' by about 134 ps.
 
 3. Record inputs
 ================
@@ -157,14 +161,14 @@ That is the reference that the integration notes publish.
 Mode, corner  Reference register  Setup     Hold      Setup     Hold
                                   WNS       WNS       crossing  crossing
 ============  ==================  ========  ========  ========  ========
-func SS       393.6 ps            +5.8      +6.1      +32.3     +22.9
-func FF       261.8 ps            +109.5    +2.3      +215.6    +12.7
-shift SS      393.6 ps            +532.2    +6.1      +5,587.8  +22.9
-shift FF      261.8 ps            +636.2    +2.3      n/a       +12.7
+func SS       393.3 ps            +4.9      +9.3      +14.0     +9.3
+func FF       262.3 ps            +110.8    +5.5      +201.7    +5.5
+shift SS      393.3 ps            +546.4    +9.3      +5,582.4  +9.3
+shift FF      262.3 ps            +642.7    +5.5      +5,757.3  +5.5
 ============  ==================  ========  ========  ========  ========
 
 Every flat run passes, and its pending row is gone. The mean of all
-registers lies 8.2 ps (SS) and 10.5 ps (FF) after the reference register.
+registers lies 8.8 ps (SS) and 9.5 ps (FF) after the reference register.
 
 5. Flow gate
 ============
@@ -249,8 +253,8 @@ apart, from the synthesized netlist and the placed and routed databases.
 Level      Synthesized   Placed    Routed    SRAMs
 =========  ============  ========  ========  ======
 fse_slice  31,094        33,829    45,044    12
-fse_top    38,280        44,973    61,322    3
-block      162,656       180,289   241,498   51
+fse_top    38,325        44,985    63,065    3
+block      162,701       180,301   243,241   51
 =========  ============  ========  ========  ======
 
 The block is four slices and the top. The plan's size of about 280,000
@@ -261,4 +265,24 @@ its place. Nothing was added to reach a size.
 9. Sign-off runs
 ================
 
-Filled in at the landing (see the runs table and ``runs/signoff.csv``).
+``make signoff`` ran from a clean checkout of commit 59d23ab with
+``build/`` empty, at THREADS = 8, with the top's sign-off beside the
+slice's and the own checks. Both levels passed; their figures are in
+``runs/signoff.csv``::
+
+    SIGNOFF PASS fse_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==============  ==========  ==========  ========  =========  ==============
+Level           Setup, SS   Hold, FF    IR drop   Power      Cell area
+==============  ==========  ==========  ========  =========  ==============
+fse_slice       +7.8 ps     +7.3 ps     0.429%    102.8 mW   6,862.9 um2
+fse_top         +11.8 ps    +5.7 ps     0.938%    454.2 mW   10,079.3 um2
+==============  ==========  ==========  ========  =========  ==============
+
+Every own check of that run passed: four-state, saturation, equivalence
+at both levels, scan shift, SLVT share (10.1% and 9.8%), clocks, the bank
+loop's reserve (85.4 ps), flat timing in both modes at SS and FF, the
+size count and the flow gates. A slack-and-electrical run of the working
+build's top before it read +9.0 ps of setup on the worst record input and
++13.7 ps of hold on the record inputs at FF.

@@ -38,7 +38,9 @@ Run   Level      Stage reached   WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um
 015b  fse_top    sign-off        +11.3   0       -0.8     0         0    10,311       298043d
 015c  fse_top    final           +7.8    0       +2.6     0         0    10,310       uncommitted tree
 016a  fse_slice  final           +5.7    0       +7.4     0         0    6,855        59d23ab
-016b  fse_top    final           +9.1    0       +3.9     0         0    10,022       59d23ab
+016b  fse_top    final           +4.9    0       +5.5     0         0    10,078       59d23ab
+016   fse_slice  sign-off        +7.8    0       +7.3     0         0    6,863        59d23ab
+016   fse_top    sign-off        +11.8   0       +5.7     0         0    10,079       59d23ab
 017   burst      global route    -26.7   -160    +10.1    0         n/a  7,249 slice  59d23ab
 ====  =========  ==============  ======  ======  =======  ========  ===  ===========  ================
 

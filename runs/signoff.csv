@@ -1,18 +1,18 @@
 name,figure,value
 fse_slice,bench_cycles,12501
 fse_slice,bench_slice_records_per_cycle,1.0003
-fse_slice,cell_area_um2,6830.21
-fse_slice,core_area_um2,28158.6
-fse_slice,die_area_um2,28158.6
+fse_slice,cell_area_um2,6862.94
+fse_slice,core_area_um2,28422.3
+fse_slice,die_area_um2,28422.3
 fse_slice,excepted_endpoints,0
 fse_slice,exceptions,3
-fse_slice,hold_slack_ns,0.007001
+fse_slice,hold_slack_ns,0.007265
 fse_slice,period_ns,0.74074
-fse_slice,power_mw,102.559
-fse_slice,setup_slack_ns,0.036535
+fse_slice,power_mw,102.752
+fse_slice,setup_slack_ns,0.007764
 fse_slice,synth_cells,31094
 fse_slice,timed_endpoints,46189
-fse_slice,wire_length_um,440516
+fse_slice,wire_length_um,436493
 fse_top,bench_cycles,13736
 fse_top,bench_export_vectors_per_cycle,0.3333
 fse_top,bench_random_max_backlog,5
@@ -20,16 +20,16 @@ fse_top,bench_random_records_per_cycle,3.5507
 fse_top,bench_records_per_cycle,4
 fse_top,bench_workload_from_ns,767.4
 fse_top,bench_workload_to_ns,2989.6
-fse_top,cell_area_um2,10310.7
-fse_top,core_area_um2,90134.4
-fse_top,die_area_um2,210022
+fse_top,cell_area_um2,10079.3
+fse_top,core_area_um2,90600
+fse_top,die_area_um2,211635
 fse_top,excepted_endpoints,308
 fse_top,exceptions,10
-fse_top,hold_slack_ns,-0.000769
+fse_top,hold_slack_ns,0.005681
 fse_top,max_delays_ns,0.74074
 fse_top,period_ns,0.74074
-fse_top,power_mw,455.295
-fse_top,setup_slack_ns,0.011283
-fse_top,synth_cells,38326
+fse_top,power_mw,454.24
+fse_top,setup_slack_ns,0.011758
+fse_top,synth_cells,38325
 fse_top,timed_endpoints,63874
-fse_top,wire_length_um,723320
+fse_top,wire_length_um,735857

@@ -11,57 +11,75 @@ hardened slice partitions (`fse_slice`) under a top level (`fse_top`), with
 
 ![Routed top level](doc/img/fse_top.png)
 
-The picture shows the routed top level of run 015b in `runs/`: the four
-slices in a row along the north edge with 11.880 um channels, and the spine
+The picture shows the routed top level of run 016 in `runs/`: the four
+slices in a row along the north edge with 11.988 um channels, and the spine
 below them with the record pins on the west edge, the distributor and
 links, and the vector buffer's three SRAMs at the east end beside the
 AXI4-Stream pins. The supply straps are left out of the drawing.
 
-## Status
+## Status: release 1.0
 
-The slice partition passes the whole sign-off command (SIGNOFF PASS, runs
-record 009, repeated with the same figures for this landing). The top
-level's last whole sign-off run (runs record 015, on the layout of commit
-298043d) passed 28 checks and failed one: hold at FF misses by 0.77 ps on
-two record-input ends, in both modes, where the flow's own extraction reads
-+2.3 ps. The design as a whole is therefore not signed off. The flow gate
-and the floorplan check pass at both levels, and `make ci` passes.
+Release 1.0 is to deliver two revisions: the base, and the burst revision,
+which adds burst statistics as a patch (`eco/burst/`). Neither revision is
+released yet.
 
-The next table gives the targets of the specification against the measured
-results. Slice figures come from the slice's sign-off run (runs record 009,
-repeated unchanged in run 015), top figures from that sign-off run of the top, whose figures are in `runs/signoff.csv`.
+**Base revision.** `make signoff` from a clean checkout of commit 59d23ab,
+with `build/` empty, gave SIGNOFF PASS for both fse_slice and fse_top. Every own check of that run passed:
+four-state, byte-count saturation, equivalence at both levels, scan shift,
+SLVT share, clocks, the bank loop's reserve, flat timing in both modes at
+SS and FF, and the floorplan and flow gates. Its figures are in
+`runs/signoff.csv` and runs record 016, and the table below comes from
+that run. `signoff/pending` holds no row for the base levels.
+`signoff run --release` has not been run.
+
+**Burst revision.** The burst definition is settled in the specification
+(section 12) and was reviewed against the requirements alone (review rows
+B1 to B5). The patch, its reference model and its bench pass, and the
+sign-off command's lock, design and bench checks pass on both burst levels.
+Its layout is not done: the slice laid out as a new placement inside the
+base's floorplan reached global route at 62.7% and missed the drain
+outputs by 26.7 ps (runs record 017), and the burst top has not been laid
+out. The burst levels are not signed off.
 
 | Target | Specification | fse_slice | fse_top |
 |---|---|---|---|
-| Core clock, setup at SS | 740.74 ps, slack >= 0 | +36.5 ps (sign-off) | +11.3 ps (sign-off) |
-| Hold at FF | slack >= 0 | +7.0 ps (sign-off) | -0.77 ps on 2 ends (sign-off, listed miss) |
+| Core clock, setup at SS | 740.74 ps, slack >= 0 | +7.8 ps | +11.8 ps |
+| Hold at FF | slack >= 0 | +7.3 ps | +5.7 ps |
 | Records a cycle, workload run | >= 4.0 | 1.0003 for one slice | 4.0 (bench) |
-| Partition utilization | 59% | 60.3% | n/a |
-| Static IR drop a rail | 0.8% slice, 2.2% top | 0.347% (sign-off) | 1.41% VSS, 0.79% VDD (sign-off) |
-| SLVT share of cells | <= 35% | 6.5% (own check) | 4.5% (own check, run 015b) |
+| Partition utilization | 59% | 59.3% | n/a |
+| Die area (goal) | 28,380 to 28,480 um2; top at most 213,000 um2 | 28,422 um2 | 211,634 um2 |
+| Static IR drop a rail | 0.8% slice, 2.2% top | 0.429% | 0.938% |
+| Power (workload) | | 102.8 mW | 454.2 mW |
+| Bank loop reserve at SS | >= 80 ps | 85.4 ps (own check) | n/a |
+| SLVT share of cells | <= 35% | 10.1% (own check) | 9.8% (own check) |
 | Router DRC violations | 0 | 0 | 0 |
 | Scan chains | under 1,500 flops | 8 x 1,337 | 11 x at most 1,379, 1 of 77 on `cfg_clk` |
 | Line and branch coverage | 90% | 100% and 98.1% | 100% and 99.3% |
 | Mutants caught | 85% and 70% | 96.7% and 95.0% | 93.3% and 95.0% |
-| Channels between slices | at most 12 um | n/a | 11.880 um each |
-| Flat timing across the levels | slack >= 0 | n/a | -0.6 ps on 1 record input at SS (listed miss) |
+| Channels between slices | at most 12 um | n/a | 11.988 um each |
+| Flat timing across the levels | slack >= 0 | n/a | +4.9 ps setup, +5.5 ps hold |
 
-The slice's die is 153.144 x 183.870 um (28,159 um2) and the top's
-648.216 x 324.000 um (210,022 um2). The base RTL is frozen at commit
-97b81ff (runs record 010); the bench and the flow have changed since, the
-RTL has not.
+Figures of the slice and the top are the sign-off command's unless marked
+as an own check. The slice's die is 153.900 x 184.680 um and the top's
+651.564 x 324.810 um. The clock reaches the top's registers at a mean of
+393.3 ps at SS and the slices' registers at 400.7 ps. The block holds
+180,301 placed and 243,241 routed standard cells (specification, section 1).
 
-Open items, each in `signoff/pending` with its figure:
+Open items and known weaknesses:
 
-- Hold at FF on two record inputs of the top, -0.77 ps at sign-off. The
-  last repair's smallest hold cell costs more setup at SS than the worst
-  end has (runs record 015).
-- The flat timing run, an own check, takes the port budgets from the mean
-  clock arrival of all registers, the slices' included, and the record
-  inputs then miss by up to 0.6 ps; against the top's own registers, which
-  the sign-off command uses, they meet (runs record 015).
-- The flow's timer counts 40 unconstrained endpoints at the top: the pins
-  of the reserved record bits 4:0, whose flops synthesis removes.
+- The burst revision's layout and sign-off are not done. `make handoff`
+  now writes, for each level, GDS, final netlist and DEF, one SPEF (the kit
+  has one set of extraction rules for every corner), the abstract, Liberty
+  at SS, TT and FF and the constraints of each mode, in
+  `build/LEVEL/views/`; the top's views were first written after the
+  release run and are not in its figures.
+- The slice's port delays count from the register nearest the mean clock
+  arrival, which in the repair stages was a bank loop register, so the
+  repair also held the port paths to the loop's reserve (runs record 017).
+  Sign-off does not carry the reserve, and the base met it.
+- Until this landing the CI's function step ran only the lock check: its
+  list of checks was cut at the first comma. It now runs the lock, design,
+  bench, coverage and mutant checks.
 - The top's equivalence check finds a fault in its output logic, but gave
   no answer, and so failed, on a fault in a register's next-state logic
   (runs record 013).
@@ -70,6 +88,9 @@ Open items, each in `signoff/pending` with its figure:
   saturation` shows that the test kills it. Two other survivors of the top
   and two of the slice cannot be told from the design by any test (runs
   records 010 and 015).
+- Results repeat exactly only from a clean build at a fixed thread count:
+  the working build's top differed from the clean build's from synthesis on
+  (runs record 016).
 
 ## Building
 
@@ -85,8 +106,9 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make handoff LEVEL=fse_top` | the top, after the slice |
 | `make flow` | both levels to GDS, each followed by the flow gate |
 | `make bumps` | the IR analysis of both levels and the top's bump file for sign-off |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks (about 3 hours) |
-| `make own-checks` | the checks that the sign-off command doesn't make: four-state, byte-count saturation, equivalence, scan shift, SLVT share, clocks and flat timing |
+| `make signoff` | both base levels from a clean checkout to GDS, then the sign-off command at each, with `--record`, and the own checks (about 2 hours on 15 cores) |
+| `make own-checks` | the checks that the sign-off command doesn't make: four-state, byte-count saturation, equivalence, scan shift, SLVT share, clocks, the bank loop's reserve, flat timing and the size count |
+| `make burst-flow` | the burst revision's sources from the patch, and both burst levels laid out in `build/burst/` with the base's pins |
 | `make model` | the model checks of the bank pipeline and the handshakes (outside CI) |
 
 `build/` is a working folder, best made a link to a scratch disk. Each stage
