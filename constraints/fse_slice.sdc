@@ -37,26 +37,6 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 22.0 [get_clocks clk]
 set_clock_uncertainty -hold   8.0 [get_clocks clk]
 
-# Bank loop reserve
-#
-# The burst revision's run logic lands on the bank loop, so the layout's
-# repair times the loop's registers this much short of the period
-# (specification, section 8). Sign-off and the views time the period.
-set bank_reserve [sdc_setting SDC_BANK_RESERVE 0.0]
-if {$bank_reserve > 0.0} {
-    set loop_pins {}
-    set loop_regexp {^gen_bank\[[0-9]+\]\.u_bank\.(f_|u_word_q|u_word_addr_q|u_clear_q|u_writes_q|u_claims_q|u_reason_q|r_select_|r_gap)}
-    foreach pin [all_registers -clock_pins] {
-        if {[regexp $loop_regexp [get_full_name $pin]]} {
-            lappend loop_pins $pin
-        }
-    }
-    if {[llength $loop_pins] == 0} {
-        error "fse_slice.sdc: no bank loop register for the reserve"
-    }
-    set_clock_uncertainty -setup [expr {22.0 + $bank_reserve}] $loop_pins
-}
-
 # ----------------------------------------------------------------------------
 # Scan and reset by mode
 # ----------------------------------------------------------------------------
@@ -110,6 +90,38 @@ set outside [expr {0.60 * $clk_period}]
 
 source /opt/signoff/sdc.tcl
 set clk_at [at_mean_arrival clk]
+
+# Bank loop reserve
+#
+# The burst revision's run logic lands on the bank loop, so the layout's
+# repair times the loop's registers this much short of the period
+# (specification, section 8). Sign-off and the views time the period.
+# The port budgets count from the register chosen above, so that register
+# keeps the plain uncertainty: on it, the reserve would shorten every port
+# path too.
+set bank_reserve [sdc_setting SDC_BANK_RESERVE 0.0]
+if {$bank_reserve > 0.0} {
+    set reference_name ""
+    set at [lsearch -exact $clk_at -reference_pin]
+    if {$at >= 0} {
+        set reference_name [get_full_name [lindex $clk_at [expr {$at + 1}]]]
+    }
+    set loop_pins {}
+    set loop_regexp {^gen_bank\[[0-9]+\]\.u_bank\.(f_|u_word_q|u_word_addr_q|u_clear_q|u_writes_q|u_claims_q|u_reason_q|r_select_|r_gap)}
+    foreach pin [all_registers -clock_pins] {
+        set name [get_full_name $pin]
+        if {$name eq $reference_name} {
+            continue
+        }
+        if {[regexp $loop_regexp $name]} {
+            lappend loop_pins $pin
+        }
+    }
+    if {[llength $loop_pins] == 0} {
+        error "fse_slice.sdc: no bank loop register for the reserve"
+    }
+    set_clock_uncertainty -setup [expr {22.0 + $bank_reserve}] $loop_pins
+}
 
 # Reset from the top's reset registers
 set_input_delay  {*}$clk_at -max $outside [get_ports rst_n]
