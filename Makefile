@@ -12,6 +12,8 @@ OPENROAD    ?= openroad
 KLAYOUT     ?= klayout
 FLOW_DIR    := flow
 RTL_DIR     ?= rtl
+TB_DIR      ?= tb
+MODEL_DIR   ?= model
 SDC_DIR     ?= constraints
 # A sub-make of another level inherits the exported constraints of the
 # first, so they follow the level unless given on the command line.
@@ -360,7 +362,7 @@ FORCE:
 # CHECK_BUILD, and fail where a netlist, SPEF or DEF they need is missing.
 # CHECK_STAGE names a stage before final for a level that has not reached
 # it: its netlist and estimated parasitics are exported first.
-CHECK_BUILD ?= build/equiv
+CHECK_BUILD ?= $(BUILD)/equiv
 CHECK_OUT   := $(CHECK_BUILD)/$(LEVEL)
 CHECK_STAGE ?= final
 
@@ -536,8 +538,8 @@ $(XCHECK_OUT)/cells.v: $(RTL_FILES) tests/cell_models.py
 	python3 tests/cell_models.py $(addprefix --lib ,$(TYPICAL_LIBS)) --cells $(@D)/cells.txt --output $@
 
 xcheck: $(XCHECK_OUT)/cells.v
-	$(call sim_run,fse_xcheck_tb,$(RTL_FILES) tb/fakeram_256x128.sv $< model/fse_model.sv \
-	  tb/fse_xcheck_tb.sv,$(XCHECK_OUT)/xcheck.log)
+	$(call sim_run,fse_xcheck_tb,$(RTL_FILES) $(TB_DIR)/fakeram_256x128.sv $< $(MODEL_DIR)/fse_model.sv \
+	  $(TB_DIR)/fse_xcheck_tb.sv,$(XCHECK_OUT)/xcheck.log)
 
 # The byte count saturates only after 2^40 bytes, so the long-flow run
 # preloads a word through the bench's own SRAM model here. The sign-off
@@ -546,8 +548,8 @@ xcheck: $(XCHECK_OUT)/cells.v
 SATURATION_OUT := $(VERIF_BUILD)/saturation
 
 saturation: $(XCHECK_OUT)/cells.v
-	$(call sim_run,fse_tb,$(RTL_FILES) tb/fakeram_256x128.sv $< model/fse_model.sv \
-	  tb/fse_scoreboard.sv tb/fse_axis_sink.sv tb/fse_tb.sv,$(SATURATION_OUT)/long_flow.log, \
+	$(call sim_run,fse_tb,$(RTL_FILES) $(TB_DIR)/fakeram_256x128.sv $< $(MODEL_DIR)/fse_model.sv \
+	  $(TB_DIR)/fse_scoreboard.sv $(TB_DIR)/fse_axis_sink.sv $(TB_DIR)/fse_tb.sv,$(SATURATION_OUT)/long_flow.log, \
 	  -D FSE_SRAM_BACKDOOR +test=long_flow)
 
 # Scan shift through every chain of the level's placed netlist. At the top,
@@ -573,33 +575,46 @@ scan-shift:
 	  $(addprefix --lib ,$(TYPICAL_LIBS)) --macro-lef $(SRAM_LEF) --out $(SCAN_OUT)
 	python3 tests/cell_models.py $(addprefix --lib ,$(TYPICAL_LIBS)) --cells $(SCAN_OUT)/cells.txt \
 	  --output $(SCAN_OUT)/cells.v
-	$(call sim_run,scan_shift_tb,$(SCAN_OUT)/cells.v $(SCAN_OUT)/netlist.v tb/fakeram_256x128.sv \
+	$(call sim_run,scan_shift_tb,$(SCAN_OUT)/cells.v $(SCAN_OUT)/netlist.v $(TB_DIR)/fakeram_256x128.sv \
 	  $(SCAN_OUT)/scan_shift_tb.sv,$(SCAN_OUT)/scan_shift.log,$(SIM_NETLIST_OPTIONS))
 
 # ----------------------------------------------------------------------------
 # Burst revision
 # ----------------------------------------------------------------------------
 
-# The patch applied to a copy of the sources, and both levels laid out in
-# a build folder of their own from the copy, with the base's pins. Both
-# run from the base's finished layout.
+# The patch applied to a copy of the sources. The slice is placed anew in
+# the base's floorplan with the base's pins. The top is the base's routed
+# top with the changed logic brought in by a functional ECO
+# (eco/burst/burst.mk).
 BURST_BUILD := $(BUILD)/burst
 BURST_SRC   := $(BURST_BUILD)/src
+BURST_ARGS  := BUILD=$(BURST_BUILD) RTL_DIR=$(BURST_SRC)/rtl TB_DIR=$(BURST_SRC)/tb \
+               MODEL_DIR=$(BURST_SRC)/model
 
-.PHONY: burst-src burst-flow
+.PHONY: burst-src burst-flow burst-slice burst-top
 
 burst-src:
 	eco/burst/apply.sh $(BURST_SRC)
 
+burst-slice:
+	$(MAKE) handoff LEVEL=fse_slice $(BURST_ARGS) PINS_DEF=$(BUILD)/fse_slice/final.def
+	$(MAKE) gate LEVEL=fse_slice $(BURST_ARGS) PINS_DEF=$(BUILD)/fse_slice/final.def
+
+burst-top:
+	$(MAKE) eco-handoff LEVEL=fse_top $(BURST_ARGS) ECO_BASE=$(BUILD)/fse_top
+	$(MAKE) gate LEVEL=fse_top $(BURST_ARGS) previous_eco=function_eco \
+	  GATE_STAGES="synth function_eco eco final"
+
 burst-flow: burst-src
-	$(MAKE) handoff LEVEL=fse_slice BUILD=$(BURST_BUILD) RTL_DIR=$(BURST_SRC)/rtl \
-	  PINS_DEF=$(BUILD)/fse_slice/final.def
-	$(MAKE) gate LEVEL=fse_slice BUILD=$(BURST_BUILD) RTL_DIR=$(BURST_SRC)/rtl \
-	  PINS_DEF=$(BUILD)/fse_slice/final.def
-	$(MAKE) handoff LEVEL=fse_top BUILD=$(BURST_BUILD) RTL_DIR=$(BURST_SRC)/rtl \
-	  PINS_DEF=$(BUILD)/fse_top/final.def
-	$(MAKE) gate LEVEL=fse_top BUILD=$(BURST_BUILD) RTL_DIR=$(BURST_SRC)/rtl \
-	  PINS_DEF=$(BUILD)/fse_top/final.def
+	$(MAKE) burst-slice
+	$(MAKE) burst-top
+
+# The burst top's chains are the base's with the new registers spliced in
+# by the ECO, on the final placement.
+BURST_TOP_CHECK_ARGS := SCAN_DEF=$(BURST_BUILD)/fse_top/final/final.def \
+                        SCAN_CHAINS=$(BURST_BUILD)/fse_top/function_eco/chains.tsv
+
+include eco/burst/burst.mk
 
 # ----------------------------------------------------------------------------
 # Checks of every landing and the sign-off
@@ -617,6 +632,7 @@ CI_JOBS    ?= 4
 # sign-off checks is spelled through a variable.
 comma := ,
 CI_FUNCTION_CHECKS := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
+CI_BURST_CHECKS    := lock$(comma)design$(comma)bench
 
 define ci_step
 	@mkdir -p $(CI_OUT)
@@ -629,6 +645,7 @@ endef
 
 ci:
 	@rm -rf $(CI_OUT)
+	$(call ci_step,burst_src,$(MAKE) burst-src)
 	$(MAKE) -j2 ci-function ci-layout
 	$(MAKE) ci-netlist
 	$(MAKE) ci-summary
@@ -638,6 +655,10 @@ ci-function:
 	  --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function_fse_slice)
 	$(call ci_step,function_fse_top,signoff run signoff/fse_top.toml -j $(CI_JOBS) \
 	  --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function_fse_top)
+	$(call ci_step,function_fse_slice_burst,signoff run signoff/fse_slice_burst.toml -j $(CI_JOBS) \
+	  --only $(CI_BURST_CHECKS) --out $(CI_OUT)/function_fse_slice_burst)
+	$(call ci_step,function_fse_top_burst,signoff run signoff/fse_top_burst.toml -j $(CI_JOBS) \
+	  --only $(CI_BURST_CHECKS) --out $(CI_OUT)/function_fse_top_burst)
 	$(call ci_step,xcheck,$(MAKE) xcheck)
 	$(call ci_step,saturation,$(MAKE) saturation)
 
@@ -651,6 +672,8 @@ ci-layout:
 	$(call ci_step,floorplan_fse_top,$(MAKE) check LEVEL=fse_top CHECK_DEF=$(BUILD)/fse_top/final/final.def)
 	$(call ci_step,early_fse_top,signoff run signoff/fse_top.toml -j $(CI_JOBS) \
 	  --early $(BUILD)/fse_top/place/place.def --out $(CI_OUT)/early_fse_top)
+	$(call ci_step,flow_fse_slice_burst,$(MAKE) burst-slice THREADS=8)
+	$(call ci_step,flow_fse_top_burst,$(MAKE) burst-top THREADS=8)
 
 ci-netlist:
 	$(call ci_step,equiv_fse_slice,$(MAKE) equiv LEVEL=fse_slice THREADS=4)
@@ -662,29 +685,45 @@ ci-summary:
 	@passed=$$(grep -c '^pass' $(CI_RESULTS)); failed=$$(grep -c '^fail' $(CI_RESULTS)); \
 	 echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Every level from RTL to GDS, then the sign-off command at each, with its
-# figures written to the runs table, and the own checks that it doesn't
-# make. The top's sign-off runs beside the slice's and the own checks,
-# which read only what the flow built.
-SIGNOFF_JOBS_TOP   ?= 8
-SIGNOFF_JOBS_SLICE ?= 6
+# Every level of both revisions from RTL to GDS, then the sign-off command
+# at each with the release bars, with its figures written to the runs
+# table, and the own checks that it doesn't make. The tops' sign-off runs
+# beside the slices' and the own checks, which read only what the flow
+# built.
+SIGNOFF_JOBS_TOP   ?= 5
+SIGNOFF_JOBS_SLICE ?= 3
+SIGNOFF_LEVELS     := fse_top fse_slice fse_top_burst fse_slice_burst
 
-.PHONY: signoff signoff-fse_top signoff-fse_slice own-checks
+.PHONY: signoff own-checks own-checks-burst $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
 signoff:
 	$(MAKE) flow
+	$(MAKE) burst-flow
 	$(MAKE) bumps
-	$(MAKE) -j2 signoff-fse_top signoff-fse_slice
+	$(MAKE) -j4 $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
-signoff-fse_top:
-	signoff run signoff/fse_top.toml -j $(SIGNOFF_JOBS_TOP) --record
+signoff-fse_top signoff-fse_top_burst: signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_TOP) --release --record
 
 signoff-fse_slice:
-	signoff run signoff/fse_slice.toml -j $(SIGNOFF_JOBS_SLICE) --record
+	signoff run signoff/fse_slice.toml -j $(SIGNOFF_JOBS_SLICE) --release --record
 	$(MAKE) own-checks
+
+signoff-fse_slice_burst:
+	signoff run signoff/fse_slice_burst.toml -j $(SIGNOFF_JOBS_SLICE) --release --record
+	$(MAKE) own-checks-burst
 
 own-checks:
 	$(MAKE) xcheck saturation
 	$(MAKE) equiv scan-shift vt-share clock-report reserve LEVEL=fse_slice
 	$(MAKE) equiv scan-shift vt-share clock-report flat-timing LEVEL=fse_top
 	$(MAKE) size
+
+# The burst slice spends the bank loop's reserve, so it has no reserve
+# report of its own.
+own-checks-burst:
+	$(MAKE) xcheck saturation $(BURST_ARGS)
+	$(MAKE) -k equiv scan-shift vt-share clock-report LEVEL=fse_slice $(BURST_ARGS)
+	$(MAKE) -k equiv scan-shift vt-share clock-report flat-timing LEVEL=fse_top $(BURST_ARGS) \
+	  $(BURST_TOP_CHECK_ARGS)
+	$(MAKE) size $(BURST_ARGS)

@@ -6,7 +6,10 @@ source $::env(FLOW_DIR)/common.tcl
 
 set ::clock_tree_built 1
 set ::SDC_SCAN_EN_FREE 1
-load_stage fill {slow fast}
+
+# A revision laid out by a functional ECO starts from that stage instead.
+set previous_stage [expr {[info exists ::env(ECO_PREVIOUS)] ? $::env(ECO_PREVIOUS) : "fill"}]
+load_stage $previous_stage {slow fast}
 set_false_path -from [get_ports $scan_enable]
 
 set block [ord::get_db_block]

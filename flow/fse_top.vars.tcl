@@ -222,7 +222,7 @@ set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 # the routed wires, about 1.4 times the tables' at a light load; the SLVT
 # ones give the most delay at FF for their delay at SS.
 set eco_hold_margin     2.0
-set eco_hold_rounds     2
+set eco_hold_rounds     3
 
 # Before it, each setup path under this margin on the extracted wires
 # takes SLVT twins of its cells, for up to this many rounds.

@@ -42,6 +42,9 @@ Run   Level      Stage reached   WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um
 016   fse_slice  sign-off        +7.8    0       +7.3     0         0    6,863        59d23ab
 016   fse_top    sign-off        +11.8   0       +5.7     0         0    10,079       59d23ab
 017   burst      global route    -26.7   -160    +10.1    0         n/a  7,249 slice  59d23ab
+018   burst      final           +33.7   0       +7.0     0         0    7,256 slice  ad8e9b2
+018   burst      sign-off        +36.4   0       +7.4     0         0    7,259 slice  ad8e9b2
+019   burst      final           +9.1    0       +2.7     0         0    10,068 top   uncommitted tree
 ====  =========  ==============  ======  ======  =======  ========  ===  ===========  ================
 
 Run 007 measured the static IR drop of the top with its bump feed and set

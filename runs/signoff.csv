@@ -13,6 +13,7 @@ fse_slice,setup_slack_ns,0.007764
 fse_slice,synth_cells,31094
 fse_slice,timed_endpoints,46189
 fse_slice,wire_length_um,436493
+fse_slice_burst,synth_cells,33296
 fse_top,bench_cycles,13736
 fse_top,bench_export_vectors_per_cycle,0.3333
 fse_top,bench_random_max_backlog,5
@@ -33,3 +34,4 @@ fse_top,setup_slack_ns,0.011758
 fse_top,synth_cells,38325
 fse_top,timed_endpoints,63874
 fse_top,wire_length_um,735857
+fse_top_burst,synth_cells,38284

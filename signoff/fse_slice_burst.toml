@@ -85,3 +85,19 @@ reason = "flops are swapped for scan flops and stitched into 8 chains after plac
 # The slice is fed over its M6 supply pins, as the top joins them
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# The revision's own targets: about 64% of the area that the SRAMs leave
+# free, and the workload run's rate with bursts enabled
+[[goal]]
+figure = "free_area_utilisation_pct"
+value  = "100 * cell_area_um2 / (core_area_um2 - macro_area_um2)"
+min    = 62.0
+max    = 66.0
+
+[[goal]]
+figure = "bench_slice_records_per_cycle"
+min    = 1.0

@@ -117,3 +117,12 @@ reason = "record bits 4:0 are reserved and ignored by the block"
 # pad, listed in fse_top.bumps.toml, which the IR analysis script writes.
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# The workload run's rate with bursts enabled
+[[goal]]
+figure = "bench_records_per_cycle"
+min    = 4.0
