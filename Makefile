@@ -11,10 +11,10 @@ TOOLS_DIR   := tools
 OPENROAD    ?= openroad
 KLAYOUT     ?= klayout
 FLOW_DIR    := flow
-RTL_DIR     ?= rtl
-TB_DIR      ?= tb
-MODEL_DIR   ?= model
-SDC_DIR     ?= constraints
+RTL_DIR       ?= rtl
+TB_DIR        ?= tb
+REF_MODEL_DIR ?= model
+SDC_DIR       ?= constraints
 # A sub-make of another level inherits the exported constraints of the
 # first, so they follow the level unless given on the command line.
 ifneq ($(origin SDC),command line)
@@ -538,7 +538,7 @@ $(XCHECK_OUT)/cells.v: $(RTL_FILES) tests/cell_models.py
 	python3 tests/cell_models.py $(addprefix --lib ,$(TYPICAL_LIBS)) --cells $(@D)/cells.txt --output $@
 
 xcheck: $(XCHECK_OUT)/cells.v
-	$(call sim_run,fse_xcheck_tb,$(RTL_FILES) $(TB_DIR)/fakeram_256x128.sv $< $(MODEL_DIR)/fse_model.sv \
+	$(call sim_run,fse_xcheck_tb,$(RTL_FILES) $(TB_DIR)/fakeram_256x128.sv $< $(REF_MODEL_DIR)/fse_model.sv \
 	  $(TB_DIR)/fse_xcheck_tb.sv,$(XCHECK_OUT)/xcheck.log)
 
 # The byte count saturates only after 2^40 bytes, so the long-flow run
@@ -548,7 +548,7 @@ xcheck: $(XCHECK_OUT)/cells.v
 SATURATION_OUT := $(VERIF_BUILD)/saturation
 
 saturation: $(XCHECK_OUT)/cells.v
-	$(call sim_run,fse_tb,$(RTL_FILES) $(TB_DIR)/fakeram_256x128.sv $< $(MODEL_DIR)/fse_model.sv \
+	$(call sim_run,fse_tb,$(RTL_FILES) $(TB_DIR)/fakeram_256x128.sv $< $(REF_MODEL_DIR)/fse_model.sv \
 	  $(TB_DIR)/fse_scoreboard.sv $(TB_DIR)/fse_axis_sink.sv $(TB_DIR)/fse_tb.sv,$(SATURATION_OUT)/long_flow.log, \
 	  -D FSE_SRAM_BACKDOOR +test=long_flow)
 
@@ -589,7 +589,7 @@ scan-shift:
 BURST_BUILD := $(BUILD)/burst
 BURST_SRC   := $(BURST_BUILD)/src
 BURST_ARGS  := BUILD=$(BURST_BUILD) RTL_DIR=$(BURST_SRC)/rtl TB_DIR=$(BURST_SRC)/tb \
-               MODEL_DIR=$(BURST_SRC)/model
+               REF_MODEL_DIR=$(BURST_SRC)/model
 
 .PHONY: burst-src burst-flow burst-slice burst-top
 

@@ -61,7 +61,8 @@ The burst design descriptions name their files under build/burst/src. For a
 copy made elsewhere the script rewrites them to the copy, and the sign-off
 configurations take the folder as ``-D burst_src=FOLDER``. The sign-off
 configurations are signoff/fse_slice_burst.toml and signoff/fse_top_burst.toml.
-Their [frozen] tables are still to be written.
+Each has a [frozen] table whose start is the base level's final DEF and which
+keeps the pins, their order and the outline.
 
 3. Testbench
 ============
@@ -203,20 +204,25 @@ ID of the base                                 top registers    read of 00 retur
 BURST_GAP_NS reads 0                           top registers    write of ffffffff to 06 returned 00000000
 =============================================  ===============  ==========================================================
 
-6. Open
+6. Layout
+=========
+
+``make burst-flow`` applies the patch to build/burst/src and lays both burst
+levels out in build/burst/, after the base levels. ``make burst-slice``
+places the burst slice anew in the base's floorplan, with the base slice's
+pins copied from its final DEF (runs record 018). ``make burst-top`` takes
+the base's routed top and brings in the cones of the registers that the
+revised synthesis changed (burst.mk, flow/eco_cones.py and
+flow/function_eco.tcl), routes the touched nets again, and then runs the
+flow's eco stage, final stage, views and GDS around the burst slices' views
+(runs record 019). ``make own-checks-burst`` runs the own checks on the
+burst levels, and ``make signoff`` signs off all four levels.
+
+7. Open
 =======
 
-- Synthesis, timing, equivalence, coverage and mutants were not run on the
-  burst revision. U gains a 31-bit compare of the gap with BURST_GAP_NS and
-  two 8-bit run tests, side by side with its 32-bit gap compares, and an
-  8-bit and a 12-bit increment. F gains a one-bit select of the sign and R
-  two sign registers. Whether U keeps within the 80 ps reserve is not yet
-  known. The layout's reserve report names the F registers that start the
-  update, and the F register of the sign and the slice's threshold
-  register are not yet among them.
-- The [frozen] tables of both sign-off configurations are not written.
-- The Makefile does not yet apply the patch, and the four-state check and
-  the SRAM-preload run of the burst copy were run by hand only.
 - In the top bench a threshold write in traffic is checked by the replay's
   window, not at an exact cycle, because the bench does not see when a
   record passes U.
+- The equivalence check of the burst top's final netlist gives no answer
+  (runs record 019).
