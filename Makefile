@@ -686,15 +686,17 @@ ci-summary:
 	 echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 # Every level of both revisions from RTL to GDS, then the sign-off command
-# at each with the release bars, with its figures written to the runs
-# table, and the own checks that it doesn't make. The tops' sign-off runs
-# beside the slices' and the own checks, which read only what the flow
-# built.
+# at each, with its figures written to the runs table, and the own checks
+# that it doesn't make. The tops' sign-off runs beside the slices' and the
+# own checks, which read only what the flow built. The release bars are a
+# run of their own on the same build (make release), since the command
+# compares a release with the record and won't write the record in it.
 SIGNOFF_JOBS_TOP   ?= 5
 SIGNOFF_JOBS_SLICE ?= 3
 SIGNOFF_LEVELS     := fse_top fse_slice fse_top_burst fse_slice_burst
 
-.PHONY: signoff own-checks own-checks-burst $(addprefix signoff-,$(SIGNOFF_LEVELS))
+.PHONY: signoff release own-checks own-checks-burst $(addprefix signoff-,$(SIGNOFF_LEVELS)) \
+        $(addprefix release-,$(SIGNOFF_LEVELS))
 
 signoff:
 	$(MAKE) flow
@@ -703,27 +705,41 @@ signoff:
 	$(MAKE) -j4 $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
 signoff-fse_top signoff-fse_top_burst: signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_TOP) --release --record
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_TOP) --record
 
 signoff-fse_slice:
-	signoff run signoff/fse_slice.toml -j $(SIGNOFF_JOBS_SLICE) --release --record
+	signoff run signoff/fse_slice.toml -j $(SIGNOFF_JOBS_SLICE) --record
 	$(MAKE) own-checks
 
 signoff-fse_slice_burst:
-	signoff run signoff/fse_slice_burst.toml -j $(SIGNOFF_JOBS_SLICE) --release --record
+	signoff run signoff/fse_slice_burst.toml -j $(SIGNOFF_JOBS_SLICE) --record
 	$(MAKE) own-checks-burst
 
+release:
+	$(MAKE) -j4 $(addprefix release-,$(SIGNOFF_LEVELS))
+
+release-fse_top release-fse_top_burst: release-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_TOP) --release --out $(BUILD)/release/$*
+
+release-fse_slice release-fse_slice_burst: release-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_SLICE) --release --out $(BUILD)/release/$*
+
+# Every own check runs, and the target fails at the end if any failed.
 own-checks:
-	$(MAKE) xcheck saturation
-	$(MAKE) equiv scan-shift vt-share clock-report reserve LEVEL=fse_slice
-	$(MAKE) equiv scan-shift vt-share clock-report flat-timing LEVEL=fse_top
-	$(MAKE) size
+	status=0; \
+	$(MAKE) -k xcheck saturation || status=1; \
+	$(MAKE) -k equiv scan-shift vt-share clock-report reserve LEVEL=fse_slice || status=1; \
+	$(MAKE) -k equiv scan-shift vt-share clock-report flat-timing LEVEL=fse_top || status=1; \
+	$(MAKE) size || status=1; \
+	exit $$status
 
 # The burst slice spends the bank loop's reserve, so it has no reserve
 # report of its own.
 own-checks-burst:
-	$(MAKE) xcheck saturation $(BURST_ARGS)
-	$(MAKE) -k equiv scan-shift vt-share clock-report LEVEL=fse_slice $(BURST_ARGS)
+	status=0; \
+	$(MAKE) -k xcheck saturation $(BURST_ARGS) || status=1; \
+	$(MAKE) -k equiv scan-shift vt-share clock-report LEVEL=fse_slice $(BURST_ARGS) || status=1; \
 	$(MAKE) -k equiv scan-shift vt-share clock-report flat-timing LEVEL=fse_top $(BURST_ARGS) \
-	  $(BURST_TOP_CHECK_ARGS)
-	$(MAKE) size $(BURST_ARGS)
+	  $(BURST_TOP_CHECK_ARGS) || status=1; \
+	$(MAKE) size $(BURST_ARGS) || status=1; \
+	exit $$status
