@@ -563,6 +563,7 @@ class EditList:
         self.revised = revised
         self.layout = layout
         self.prefix = prefix
+        self.functions = functions
         self.base_cones = Cones(base, functions)
         self.revised_cones = Cones(revised, functions)
         self.base_by_digest = {}
@@ -577,6 +578,7 @@ class EditList:
         self.new_nets = {}
         self.new_cells = []
         self.reused = 0
+        self.reuse_refused = 0
         self.new_register_keys = set(self.revised_registers) - set(self.base_registers)
 
     def index_base(self):
@@ -588,7 +590,7 @@ class EditList:
                 continue
             value = self.base_cones.digest(net)
             if not is_degenerate(value):
-                self.base_by_digest.setdefault(value, (cell, driver[1]))
+                self.base_by_digest.setdefault(value, (cell, driver[1], net))
 
     def layout_name(self, key):
         """The layout instance of a register leaf, by its base or revised name."""
@@ -619,11 +621,16 @@ class EditList:
         master, pins = self.revised.cells[cell]
         if master == "assign":
             return self.source(pins["A"])
+        # A base net stands in only where every value of the leaves shows
+        # the same function. Equal signatures alone once reused a net that
+        # differed when twelve counter bits were all ones.
         digest = self.revised_cones.digest(net)
         if digest in self.base_by_digest and not is_degenerate(digest):
-            base_cell, base_pin = self.base_by_digest[digest]
-            self.reused += 1
-            return f"{{pin {tcl_word(base_cell)} {tcl_word(base_pin)}}}"
+            base_cell, base_pin, base_net = self.base_by_digest[digest]
+            if same_function(self.base_cones, base_net, self.revised_cones, net, self.functions):
+                self.reused += 1
+                return f"{{pin {tcl_word(base_cell)} {tcl_word(base_pin)}}}"
+            self.reuse_refused += 1
         if net in self.new_nets:
             return f"{{net {self.new_nets[net]}}}"
         # Every output of the gate gets a net before its inputs are walked.
@@ -828,6 +835,7 @@ def main():
     print(f"figure eco_cones pins_missed_by_sampling {missed}")
     print(f"figure eco_cones cells_new {len(edits.new_cells)}")
     print(f"figure eco_cones nets_reused {edits.reused}")
+    print(f"figure eco_cones nets_not_reused {edits.reuse_refused}")
     print(f"figure eco_cones dead_candidates {len(dead)}")
     print(f"figure eco_cones clock_gates_renamed {len(renames)}")
     print(f"figure eco_cones clock_gates_unpaired {len(unpaired)}")
