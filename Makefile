@@ -523,7 +523,8 @@ reserve:
 
 size:
 	python3 $(FLOW_DIR)/report_size.py --out $(OUT)/size --block $(BUILD)/fse_slice \
-	  --top $(BUILD)/fse_top --lef $(CELL_LEFS) $(SRAM_LEF) $(SLICE_LEF)
+	  --top $(BUILD)/fse_top --lef $(CELL_LEFS) $(SRAM_LEF) $(SLICE_LEF) \
+	  $(if $(SIZE_TOP_PLACE),--top-place $(SIZE_TOP_PLACE))
 
 # Four-state check of the top's control outputs after reset, on the RTL,
 # with the kit cells that the RTL instantiates modelled from Liberty
@@ -610,9 +611,11 @@ burst-flow: burst-src
 	$(MAKE) burst-top
 
 # The burst top's chains are the base's with the new registers spliced in
-# by the ECO, on the final placement.
+# by the ECO, on the final placement. Its placed count is the ECO's
+# database, since it has no placement stage of its own.
 BURST_TOP_CHECK_ARGS := SCAN_DEF=$(BURST_BUILD)/fse_top/final/final.def \
-                        SCAN_CHAINS=$(BURST_BUILD)/fse_top/function_eco/chains.tsv
+                        SCAN_CHAINS=$(BURST_BUILD)/fse_top/function_eco/chains.tsv \
+                        SIZE_TOP_PLACE=$(BURST_BUILD)/fse_top/function_eco/function_eco.def
 
 include eco/burst/burst.mk
 
@@ -741,5 +744,5 @@ own-checks-burst:
 	$(MAKE) -k equiv scan-shift vt-share clock-report LEVEL=fse_slice $(BURST_ARGS) || status=1; \
 	$(MAKE) -k equiv scan-shift vt-share clock-report flat-timing LEVEL=fse_top $(BURST_ARGS) \
 	  $(BURST_TOP_CHECK_ARGS) || status=1; \
-	$(MAKE) size $(BURST_ARGS) || status=1; \
+	$(MAKE) size $(BURST_ARGS) $(BURST_TOP_CHECK_ARGS) || status=1; \
 	exit $$status

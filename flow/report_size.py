@@ -124,6 +124,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--sram", default="fakeram_256x128")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--top-place", help="placed DEF of a top laid out by ECO, for place/place.def")
     options = parser.parse_args()
 
     classes = read_classes(options.lef)
@@ -136,6 +137,8 @@ def main():
     for level, folder in ((block, options.block), (top, options.top)):
         for stage, pattern in STAGES:
             path = os.path.join(folder, pattern.format(level=level))
+            if level == top and stage == "place" and options.top_place:
+                path = options.top_place
             if not os.path.isfile(path):
                 fail(f"no {stage} database {path}")
             masters = verilog_masters(path) if path.endswith(".v") else def_masters(path)
