@@ -690,10 +690,12 @@ ci-summary:
 
 # Every level of both revisions from RTL to GDS, then the sign-off command
 # at each, with its figures written to the runs table, and the own checks
-# that it doesn't make. The tops' sign-off runs beside the slices' and the
-# own checks, which read only what the flow built. The release bars are a
-# run of their own on the same build (make release), since the command
-# compares a release with the record and won't write the record in it.
+# that it doesn't make. Each top's sign-off runs beside a slice's and the
+# own checks, which read only what the flow built, and one top runs at a
+# time: two tops' runs beside the rest outgrew the machine's 47 GB. The
+# release bars are a run of their own on the same build (make release),
+# since the command compares a release with the record and won't write the
+# record in it.
 SIGNOFF_JOBS_TOP   ?= 5
 SIGNOFF_JOBS_SLICE ?= 3
 SIGNOFF_LEVELS     := fse_top fse_slice fse_top_burst fse_slice_burst
@@ -705,7 +707,8 @@ signoff:
 	$(MAKE) flow
 	$(MAKE) burst-flow
 	$(MAKE) bumps
-	$(MAKE) -j4 $(addprefix signoff-,$(SIGNOFF_LEVELS))
+	$(MAKE) -j2 signoff-fse_top signoff-fse_slice
+	$(MAKE) -j2 signoff-fse_top_burst signoff-fse_slice_burst
 
 signoff-fse_top signoff-fse_top_burst: signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_TOP) --record
@@ -719,7 +722,8 @@ signoff-fse_slice_burst:
 	$(MAKE) own-checks-burst
 
 release:
-	$(MAKE) -j4 $(addprefix release-,$(SIGNOFF_LEVELS))
+	$(MAKE) -j2 release-fse_top release-fse_slice
+	$(MAKE) -j2 release-fse_top_burst release-fse_slice_burst
 
 release-fse_top release-fse_top_burst: release-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_TOP) --release --out $(BUILD)/release/$*

@@ -6,66 +6,125 @@
 Tondela-FSE integration notes
 ===============================
 
-1. Hand-off views
+1. Revisions
+============
+
+Tondela-FSE is delivered in two revisions with one outline and one pin
+list. The base revision keeps the statistics of the specification's
+sections 1 to 11. The burst revision adds the burst statistics of section 12
+(vector bits 383:356 and register 0x06) and reads 0x46534502 in its ID
+register, against 0x46534501 in the base. The next table lists what differs
+between them in the layout.
+
+============  =============================================  ==============================================
+Level         Base revision                                  Burst revision
+============  =============================================  ==============================================
+``fse_slice`` placed and routed from its own synthesis       placed anew from the patched RTL in the base's
+                                                             floorplan (outline, SRAM places, grid, rows
+                                                             and every pin taken from the base)
+``fse_top``   placed and routed around four base slices      the base's routed top with the changed
+                                                             register logic brought in by a functional
+                                                             ECO, around four burst slices
+============  =============================================  ==============================================
+
+A top and its slices belong to one revision. The burst top must be built
+with burst slices, since the slices hold the run state and the top only
+broadcasts BURST_GAP_NS to them, and a base top with burst slices would
+leave the threshold at zero. The abstracts of both slices are equal in
+outline and pins, but their timing views differ.
+
+2. Hand-off views
 =================
 
-``make handoff LEVEL=fse_slice`` and ``make handoff LEVEL=fse_top`` write the
-views of each level into ``build/<level>/``. The next table lists them.
+``make handoff LEVEL=<level>`` writes the views of a base level into
+``build/<level>/``, and ``make burst-flow`` those of both burst levels into
+``build/burst/<level>/``. The next table lists the views of each level.
 
 =====================================  ==========================================
 View                                   File
 =====================================  ==========================================
 Routed database                        ``final/final.odb``, ``final.def``
 GDS                                    ``final.gds``
-Gate netlist                           ``final/<level>.v``, ``synth.v``
+Gate netlist                           ``final/<level>.v``
+Synthesized netlist                    ``synth.v``
 Parasitics                             ``final/<level>.spef``
-Constraints as written by the flow     ``final/<level>.sdc``
-Abstract (slice)                       ``views/fse_slice.lef``
-Timing views (slice)                   ``views/fse_slice_ss.lib``, ``_tt.lib``,
+Abstract                               ``views/<level>.lef``
+Timing views                           ``views/<level>_ss.lib``, ``_tt.lib``,
                                        ``_ff.lib``
+Constraints of each mode               ``views/<level>_func.sdc``,
+                                       ``views/<level>_shift.sdc``
+Register mean clock arrival            ``views/<level>_ss.clock_mean``,
+                                       ``_tt``, ``_ff``
 =====================================  ==========================================
 
-Each timing view of the slice is written in a session of its own with one
-corner loaded, from the constraints without the input driving cells, so that
-no view takes the clock-to-output of another corner or the port driver's
+One SPEF serves every corner, because the kit has one set of extraction
+rules. Each timing view is written in a session of its own with one corner
+loaded, from the constraints without the input driving cells, so that no
+view takes the clock-to-output of another corner or the port driver's
 delay. The constraints in ``constraints/`` are the ones to use at the chip
 level. They select the mode by ``SIGNOFF_MODE`` (``func`` or ``shift``).
 
-2. Physical
+3. Physical
 ===========
 
-The top's outline is 648.216 x 324.000 um and each slice's 153.144 x
-183.870 um (specification, section 9). The top uses M1 to M7 for signals and
-M8 and M9 for power. The chip's VDD and VSS bumps are expected on a 50 um
-grid each, offset by half a pitch, with the top's M9 straps under them. The
-record pins are on the west edge, the AXI4-Stream pins on the east edge, and
-the register port, clocks, resets and scan pins on the south edge. The burst
-revision keeps the outline and every pin position.
+The top's outline is 651.564 x 324.810 um and each slice's 153.900 x
+184.680 um in both revisions (specification, section 9). The top uses M1 to
+M7 for signals and M8 and M9 for power. The chip's VDD and VSS bumps are
+expected on a 50 um grid each, offset by half a pitch, with the top's M9
+straps under them. The record pins are on the west edge, the AXI4-Stream
+pins on the east edge, and the register port, clocks, resets and scan pins
+on the south edge. The burst revision keeps the outline and every pin
+position, which the sign-off command's frozen check compares with the
+base's final DEF.
 
-3. Clocks and resets
+4. Clocks and resets
 ====================
 
-``clk`` and ``cfg_clk`` are asynchronous. The top's registers sit at a mean
-clock latency of 393.3 ps at SS and 262.2 ps at FF behind the ``clk`` pin,
-and the slices' registers at 400.7 and 272.6 ps, so the chip's tree must
-account for about 395 ps (SS) of insertion delay at the pin. The port
-budgets of the specification count from the register nearest the mean of
-the top's own registers, at each corner; chip integration balances the
-lookup block and the DMA block to that reference. Timed flat with the
-slices, the mean of all registers lies 8.8 ps (SS) and 9.5 ps (FF) later,
-and the flat run keeps the top's reference (runs record 016). In scan shift both clocks run at 10 ns with ``scan_en``
-high and both resets held inactive.
+``clk`` and ``cfg_clk`` are asynchronous. The next table gives the mean
+clock arrival at the registers behind the ``clk`` pin, from the final stage
+of the release 1.0 build (``build/<level>/final/final.log``).
+
+=====================  ===========  ===========  ===========  ===========
+Registers              Base, SS     Base, FF     Burst, SS    Burst, FF
+=====================  ===========  ===========  ===========  ===========
+Top's own registers    393.3 ps     262.2 ps     394.4 ps     263.1 ps
+Slices' registers      400.7 ps     272.6 ps     389.7 ps     268.8 ps
+=====================  ===========  ===========  ===========  ===========
+
+The chip's tree must account for about 395 ps (SS) of insertion delay at
+the pin. The port budgets of the specification count from the register
+nearest the mean of the top's own registers, at each corner, and the flow
+writes its name to ``final/port_reference.txt``. The two revisions have
+different reference registers, so chip integration takes the one of the
+revision that it builds. Chip integration balances
+the lookup block and the DMA block to that reference. In scan shift both
+clocks run at 10 ns with ``scan_en`` high and both resets held inactive.
 
 The upstream flow lookup and the host DMA block must be reset by the same
 ``rst_n`` and leave reset before the block's initialisation ends
 (interface, section 5). The lookup block clears its credit counters on the
 reset and sends nothing until new credits arrive.
 
-4. Test
+5. Register port
+================
+
+The register port runs on ``cfg_clk`` with a four-phase request and
+acknowledge handshake, and the master must not raise ``cfg_req`` again until
+``cfg_ack`` is low (interface, section 4.1). ``cfg_req`` and ``cfg_ack``
+cross to and from ``clk`` through two-stage synchronizers in the block, so
+the chip needs no synchronizer of its own on them. Writes to TIMEOUT_NS and, in the burst
+revision, BURST_GAP_NS reach the slices within 8 cycles of the
+acknowledge. The base reads 0 at register 0x06 and ignores writes to it,
+so software can tell the revisions apart by the ID register or by a write
+and read-back of 0x06.
+
+6. Test
 =======
 
 The block has 44 scan chains: 8 in each slice (``scan_in[8s+c]``), 11 in the
 top on ``clk`` (``scan_in[42:32]``) and one on ``cfg_clk``
 (``scan_in[43]``). The chains hold mux-D scan flops, and the flow writes each
-chain's order to ``scan_stitch/chains.tsv``. The reset
+chain's order to ``scan_stitch/chains.tsv``. In the burst top the new
+registers of BURST_GAP_NS are spliced into a chain of the top by the ECO,
+which writes the changed order beside its database. The reset
 synchronizers are not on the chains.
