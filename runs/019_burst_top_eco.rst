@@ -110,9 +110,9 @@ of the final netlist is what proves that none of them changed.
   environment. The release build's new registers therefore took
   ``clknet_leaf_11_clk``, the net in front of the first gated register in
   name order (in ``gen_link[0].u_drain_buffer``), and were spliced next to
-  the nearest register of any block. Timing, scan shift and equivalence
-  hold on that layout, and sign-off's clocks check judges it; the pattern
-  is not yet fixed, since that changes the signed-off top.
+  the nearest register of any block. Scan shift and equivalence hold on
+  that layout, and sign-off's clocks check fails on it (runs record 020).
+  The pattern is not yet fixed.
 - The new registers and clock gates hang on an existing leaf net, not on a
   branch balanced by the tree builder.
 - On the working build, whose base top came from an earlier synthesis than

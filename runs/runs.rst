@@ -45,6 +45,10 @@ Run   Level      Stage reached   WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um
 018   burst      final           +33.7   0       +7.0     0         0    7,256 slice  ad8e9b2
 018   burst      sign-off        +36.4   0       +7.4     0         0    7,259 slice  ad8e9b2
 019   burst      final           +9.1    0       +2.7     0         0    10,068 top   uncommitted tree
+020   fse_slice  sign-off        +7.8    0       +7.3     0         0    6,863        65a783a
+020   burst      sign-off        +36.4   0       +7.4     0         0    7,259 slice  65a783a
+020   burst      final           +3.4    0       +2.1     0         0    10,129 top   2020cf3
+020   burst      sign-off        met     n/a     -0.7     0         n/a  10,129 top   2020cf3
 ====  =========  ==============  ======  ======  =======  ========  ===  ===========  ================
 
 Run 007 measured the static IR drop of the top with its bump feed and set

@@ -13,7 +13,21 @@ fse_slice,setup_slack_ns,0.007764
 fse_slice,synth_cells,31094
 fse_slice,timed_endpoints,46189
 fse_slice,wire_length_um,436493
+fse_slice_burst,bench_cycles,12761
+fse_slice_burst,bench_slice_records_per_cycle,1.0003
+fse_slice_burst,cell_area_um2,7258.52
+fse_slice_burst,core_area_um2,28422.3
+fse_slice_burst,die_area_um2,28422.3
+fse_slice_burst,excepted_endpoints,0
+fse_slice_burst,exceptions,3
+fse_slice_burst,free_area_utilisation_pct,62.7439
+fse_slice_burst,hold_slack_ns,0.007353
+fse_slice_burst,period_ns,0.74074
+fse_slice_burst,power_mw,102.689
+fse_slice_burst,setup_slack_ns,0.036389
 fse_slice_burst,synth_cells,33296
+fse_slice_burst,timed_endpoints,48823
+fse_slice_burst,wire_length_um,455369
 fse_top,bench_cycles,13736
 fse_top,bench_export_vectors_per_cycle,0.3333
 fse_top,bench_random_max_backlog,5
