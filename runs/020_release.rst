@@ -42,7 +42,7 @@ Level              Verdict                             Setup, SS   Hold, FF    I
 fse_slice          SIGNOFF PASS with ``--release``     +7.8 ps     +7.3 ps     0.429%  102.8 mW
 fse_top            stopped (see below); run 016 PASS   +11.8 ps    +5.7 ps     0.938%  454.2 mW
 fse_slice_burst    SIGNOFF PASS with ``--release``     +36.4 ps    +7.4 ps     0.501%  102.7 mW
-fse_top_burst      SIGNOFF FAIL: electrical, slack,    met         -0.7 ps     n/a     n/a
+fse_top_burst      SIGNOFF FAIL: electrical, slack,    +11.0 ps    -0.7 ps     n/a     43.3 mW
                    clocks
 =================  ==================================  ==========  ==========  ======  ========
 
@@ -72,6 +72,15 @@ three checks, each now a row of ``signoff/pending``:
   ``u_cfg_regs.burst_gap_q[0]``, a new register that the ECO hung on an
   existing leaf net and spliced at the head of a chain behind its
   ``scan_in`` port, so that it counts as a port register.
+
+The burst top's release run had not reached its IR, DRC, LVS and routing
+checks when this record was written. Its
+figures above come from the run that wrote its record (setup +11.0 ps,
+hold -0.7 ps, 4.0 records a cycle, 753,975 um of wire). Its power of
+43.3 mW counts almost nothing for the four burst slices (23.5 mW of macro
+power against 434.6 mW at the base), most likely because the burst
+slice's own sign-off run was emptying and rewriting that level's report
+folder at the time. That was not checked.
 
 The three have one fix in common: the top's ECO needs a slew repair on
 the routed database, a wider hold margin, and a clock branch of its own for

@@ -48,7 +48,7 @@ Run   Level      Stage reached   WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um
 020   fse_slice  sign-off        +7.8    0       +7.3     0         0    6,863        65a783a
 020   burst      sign-off        +36.4   0       +7.4     0         0    7,259 slice  65a783a
 020   burst      final           +3.4    0       +2.1     0         0    10,129 top   2020cf3
-020   burst      sign-off        met     n/a     -0.7     0         n/a  10,129 top   2020cf3
+020   burst      sign-off        +11.0   n/a     -0.7     0         n/a  10,130 top   2020cf3
 ====  =========  ==============  ======  ======  =======  ========  ===  ===========  ================
 
 Run 007 measured the static IR drop of the top with its bump feed and set
