@@ -40,7 +40,9 @@ and the burst top is not:
   `signoff/pending` with its cause: slew at the slices' `ctl_data` pins and
   two drain link inputs, hold of -0.7 ps on two scan-shift ends, and the
   port skew of one new register (runs record 020). Its final netlist is
-  proven equivalent to the patched RTL, and it passes every other check.
+  proven equivalent to the patched RTL. It passes every other check that
+  its release run reached before this landing, which left IR drop, DRC,
+  LVS and routing unjudged.
 
 Every own check passed on both revisions (runs record 020).
 
