@@ -73,8 +73,8 @@ three checks, each now a row of ``signoff/pending``:
   existing leaf net and spliced at the head of a chain behind its
   ``scan_in`` port, so that it counts as a port register.
 
-The burst top's release run had not reached its IR, DRC, LVS and routing
-checks when this record was written. Its
+The burst top's release run had passed its IR and LVS checks, and not yet
+reached DRC and routing, when this record was written. Its
 figures above come from the run that wrote its record (setup +11.0 ps,
 hold -0.7 ps, 4.0 records a cycle, 753,975 um of wire). Its power of
 43.3 mW counts almost nothing for the four burst slices (23.5 mW of macro

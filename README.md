@@ -41,8 +41,8 @@ and the burst top is not:
   two drain link inputs, hold of -0.7 ps on two scan-shift ends, and the
   port skew of one new register (runs record 020). Its final netlist is
   proven equivalent to the patched RTL. It passes every other check that
-  its release run reached before this landing, which left IR drop, DRC,
-  LVS and routing unjudged.
+  its release run reached before this landing (IR drop and LVS included),
+  which left DRC and routing unjudged.
 
 Every own check passed on both revisions (runs record 020).
 
@@ -62,7 +62,7 @@ check come from the own checks of the release build.
 | Records a cycle, workload run | >= 4.0 | 1.0003 for one slice | 4.0 (bench) | 1.0003 for one slice | 4.0 (bench) |
 | Partition utilization | 59% base, near 64% burst | 59.3% | n/a | 62.7% | n/a |
 | Die area (goal) | 28,380 to 28,480 um2; top at most 213,000 um2 | 28,422 um2 | 211,634 um2 | 28,422 um2 | 211,634 um2 |
-| Static IR drop a rail | 0.8% slice, 2.2% top | 0.429% | 0.938% | 0.501% | not reached by the run |
+| Static IR drop a rail | 0.8% slice, 2.2% top | 0.429% | 0.938% | 0.501% | check passed, figure not yet printed |
 | Power (workload) | | 102.8 mW | 454.2 mW | 102.7 mW | 43.3 mW (see below) |
 | Bank loop reserve at SS | >= 80 ps in the base | 85.4 ps (own check) | n/a | spent by the burst logic | n/a |
 | SLVT share of cells | <= 35% | 10.1% (own check) | 9.8% (own check) | 9.8% (own check) | 9.8% (own check) |
