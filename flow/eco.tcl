@@ -137,6 +137,161 @@ if {[info exists block_master]} {
 }
 
 # ----------------------------------------------------------------------------
+# Slew and load after a functional ECO
+# ----------------------------------------------------------------------------
+
+# The pins on the sign-off limit list of one corner, from the timer's own
+# report, which is read line by line: a line that is neither a heading nor
+# a row of a violating pin stops the stage.
+proc limit_violators {corner} {
+    set file [file join $::stage_dir eco.limits_$corner.rpt]
+    report_check_types -max_slew -max_capacitance -violators -corner $corner > $file
+    set pins {}
+    set handle [open $file]
+    while {[gets $handle line] >= 0} {
+        set line [string trim $line]
+        if {$line eq "" || [regexp {^(max slew|max capacitance|Pin\s+Limit|-+)} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)$} $line -> name]} {
+            close $handle
+            error "line of $file not understood: $line"
+        }
+        lappend pins $name
+    }
+    close $handle
+    return [lsort -unique $pins]
+}
+
+proc pin_of_report {name} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {[llength $pin] != 1} {
+        error "pin $name of the limit report not found"
+    }
+    return $pin
+}
+
+# Each net with a violating pin gets one buffer: at its driver where that
+# is a block's pin (whose slew follows the load it sees), else in front of
+# the violating loads. A round routes the new nets and reads the limits
+# again on the extracted wires.
+if {$previous_stage eq "function_eco" && [info exists eco_slew_buffer]} {
+    set slew_buffers 0
+    for {set slew_round 1} {$slew_round <= $eco_slew_rounds} {incr slew_round} {
+        set pins [lsort -unique [concat [limit_violators slow] [limit_violators fast]]]
+        puts "figure eco limit_pins_round_$slew_round [llength $pins]"
+        if {[llength $pins] == 0} {
+            break
+        }
+        # Clock nets are the tree's, and the clocks check judges them.
+        set by_net {}
+        set clock_pins 0
+        foreach name $pins {
+            set pin [pin_of_report $name]
+            set net [get_nets -quiet -of_objects $pin]
+            if {[llength $net] != 1} {
+                error "pin $name of the limit report is on no net"
+            }
+            set db_net [$block findNet [get_full_name $net]]
+            if {$db_net eq "NULL"} {
+                error "no database net [get_full_name $net]"
+            }
+            if {[$db_net getSigType] eq "CLOCK"} {
+                incr clock_pins
+                continue
+            }
+            dict lappend by_net [get_full_name $net] $pin
+        }
+        puts "figure eco limit_clock_pins_round_$slew_round $clock_pins"
+        if {[dict size $by_net] == 0} {
+            break
+        }
+        remove_fillers
+        set touched {}
+        dict for {net_name violators} $by_net {
+            set net [get_nets $net_name]
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            set loads  [get_pins -quiet -of_objects $net -filter "direction == input"]
+            if {[llength $driver] != 1 || [llength $loads] == 0} {
+                error "net $net_name has [llength $driver] drivers and [llength $loads] loads"
+            }
+            set driver_cell [get_cells -of_objects $driver]
+            set at_driver [get_property $driver_cell is_macro]
+            if {!$at_driver} {
+                set wanted {}
+                foreach pin $violators {
+                    if {[get_property $pin direction] eq "input"} {
+                        lappend wanted $pin
+                    }
+                }
+                if {[llength $wanted] == 0} {
+                    set wanted $loads
+                }
+            } else {
+                set wanted $loads
+            }
+            set name eco_slew_$slew_buffers
+            insert_buffer -buffer_cell $eco_slew_buffer -load_pins $wanted \
+                -buffer_name $name -net_name eco_slew_net_$slew_buffers
+            incr slew_buffers
+            # The new cell starts at the pins it serves.
+            set anchors [expr {$at_driver ? [list $driver] : $wanted}]
+            set xs {}
+            set ys {}
+            foreach pin $anchors {
+                set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+                if {$iterm eq "NULL"} {
+                    error "no database pin for [get_full_name $pin]"
+                }
+                set box [$iterm getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            # insert_buffer names the cell from the name given, with a number
+            # added where it likes, so the cell is found from its load.
+            set new_driver [get_pins -of_objects [get_nets -of_objects [lindex $wanted 0]] \
+                                -filter "direction == output"]
+            set inst [$block findInst [get_full_name [get_cells -of_objects $new_driver]]]
+            if {$inst eq "NULL" || ![string match eco_slew_* [$inst getName]]} {
+                error "no new buffer in front of [get_full_name [lindex $wanted 0]]"
+            }
+            $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+            $inst setPlacementStatus PLACED
+            lappend touched $net_name
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                    lappend touched [[$iterm getNet] getName]
+                }
+            }
+        }
+        puts "figure eco limit_buffers_round_$slew_round [dict size $by_net]"
+        place_new_cells eco_slew_*
+        set violations [route_again $touched $stage_dir/eco_slew.drc.rpt]
+        puts "figure eco violations $violations"
+        filler_placement $fill_cells
+        global_connect
+        check_placement
+        extract_parasitics -ext_model_file $rules -for_timing
+        incr round
+    }
+    set left [llength [lsort -unique [concat [limit_violators slow] [limit_violators fast]]]]
+    puts "figure eco limit_buffers $slew_buffers"
+    puts "figure eco limit_pins_left $left"
+    if {$left > 0} {
+        puts "miss eco $left pins still over a slew or capacitance limit"
+    }
+}
+
+# The wider hold margin after a functional ECO
+if {$previous_stage eq "function_eco" && [info exists eco_function_hold_margin]} {
+    set eco_hold_margin $eco_function_hold_margin
+}
+
+# ----------------------------------------------------------------------------
 # Record input flops
 # ----------------------------------------------------------------------------
 

@@ -325,3 +325,17 @@ set ir_bump_size      16.0
 set ir_sram_power     0.007
 set ir_activity       0.2
 set ir_input_activity 0.5
+
+# ----------------------------------------------------------------------------
+# Functional ECO
+# ----------------------------------------------------------------------------
+
+# Read by the eco stage only where it follows a functional ECO. Sign-off
+# read two scan hops of the ECO'd top 2.8 ps below the flow's hold slack
+# (runs record 020), so that stage pads hold to a wider margin. The nets
+# into the revised blocks, whose views load them otherwise than the base's,
+# get a buffer of this cell wherever they break a slew or capacitance
+# limit on the extracted wires.
+set eco_function_hold_margin 5.0
+set eco_slew_buffer          BUFx4_ASAP7_75t_L
+set eco_slew_rounds          2

@@ -527,11 +527,14 @@ while {[gets $chains_in line] >= 0} {
 }
 close $chains_in
 
+# A chain's head takes its scan input from a port, and a register spliced
+# ahead of it would become a port register of the clock's budget, so heads
+# are left out.
 set cfg_flops {}
 foreach row $chain_rows {
     lassign $row bit clock position name
     set name [string map {\\ {}} $name]
-    if {$clock eq "clk" && [string match $neighbour_pattern $name]} {
+    if {$clock eq "clk" && $position > 0 && [string match $neighbour_pattern $name]} {
         lappend cfg_flops $name
     }
 }

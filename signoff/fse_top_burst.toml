@@ -42,12 +42,14 @@ vars = { SDC_SCAN_EN_FREE = "0", SDC_NO_DRIVERS = "0" }
 [[macro]]
 name = "fakeram_256x128"
 
-# Hardened burst slice, u_slice0 to u_slice3, from its own level's build
+# Hardened burst slice, u_slice0 to u_slice3, from its own level's build.
+# Its power and its verdict come from the burst slice's own sign-off run.
 [[macro]]
-name = "fse_slice"
-lef  = "build/burst/fse_slice/views/fse_slice.lef"
-gds  = "build/burst/fse_slice/final.gds"
-lib  = { slow = "build/burst/fse_slice/views/fse_slice_ss.lib", typical = "build/burst/fse_slice/views/fse_slice_tt.lib", fast = "build/burst/fse_slice/views/fse_slice_ff.lib" }
+name   = "fse_slice"
+report = "build/signoff/fse_slice_burst/report.json"
+lef    = "build/burst/fse_slice/views/fse_slice.lef"
+gds    = "build/burst/fse_slice/final.gds"
+lib    = { slow = "build/burst/fse_slice/views/fse_slice_ss.lib", typical = "build/burst/fse_slice/views/fse_slice_tt.lib", fast = "build/burst/fse_slice/views/fse_slice_ff.lib" }
 
 # ----------------------------------------------------------------------------
 # Register-port crossing

@@ -9,14 +9,21 @@ BURST_MK_READ := 1
 ECO_BASE ?= build/$(LEVEL)
 
 # New registers join the clock branch and scan chains of these registers.
+# The pattern follows the level of each make, so that a level's sub-make
+# does not inherit the calling level's pattern from the environment; a
+# pattern given on the command line still takes precedence.
 eco_neighbours_fse_top   := u_cfg_regs.*
 eco_neighbours_fse_slice := *
-ECO_NEIGHBOURS ?= $(eco_neighbours_$(LEVEL))
+ECO_NEIGHBOURS = $(eco_neighbours_$(LEVEL))
 export ECO_NEIGHBOURS
 
 # The eco stage loads the stage before it, which is fill unless a
-# functional ECO takes its place (previous_eco=function_eco).
+# functional ECO takes its place (previous_eco=function_eco). It then also
+# reads the level's settings for a functional ECO.
 export ECO_PREVIOUS := $(previous_eco)
+ifeq ($(previous_eco),function_eco)
+eco_SECTIONS += Functional_ECO
+endif
 
 # ----------------------------------------------------------------------------
 # Functional ECO
