@@ -246,12 +246,18 @@ $(foreach corner,$(VIEW_CORNERS),$(eval \
 $(OUT)/views/$(LEVEL)_$(view_name_$(corner)).clock_mean: $(OUT)/views/$(LEVEL)_$(view_name_$(corner)).lib ; \
 	test -f $$@))
 
-views: $(VIEWS) $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(LEVEL)_$(view_name_$(corner)).clock_mean)
+# The kit has one set of extraction rules, so each corner's SPEF is the
+# final stage's one extraction under that corner's name.
+$(foreach corner,$(VIEW_CORNERS),$(eval \
+$(OUT)/views/$(LEVEL)_$(view_name_$(corner)).spef: $(OUT)/final/final.odb ; \
+	mkdir -p $$(@D) && cp $(OUT)/final/$(LEVEL).spef $$@))
+
+views: $(VIEWS) $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(LEVEL)_$(view_name_$(corner)).clock_mean \
+                  $(OUT)/views/$(LEVEL)_$(view_name_$(corner)).spef)
 
 # Each level hands off its views with its layout: GDS, final netlist and
-# DEF, one SPEF (the kit has one set of extraction rules for every
-# corner), the abstract, a timing view a corner and the constraints of each
-# mode. The views are defined above, since make expands a rule's
+# DEF, a SPEF and a timing view a corner, the abstract and the constraints
+# of each mode. The views are defined above, since make expands a rule's
 # prerequisites where it reads them.
 handoff: $(GDS) $(OUT)/final.def $(OUT)/synth.v views
 

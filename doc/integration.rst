@@ -47,7 +47,8 @@ Routed database                        ``final/final.odb``, ``final.def``
 GDS                                    ``final.gds``
 Gate netlist                           ``final/<level>.v``
 Synthesized netlist                    ``synth.v``
-Parasitics                             ``final/<level>.spef``
+Parasitics a corner                    ``views/<level>_ss.spef``, ``_tt.spef``,
+                                       ``_ff.spef``
 Abstract                               ``views/<level>.lef``
 Timing views                           ``views/<level>_ss.lib``, ``_tt.lib``,
                                        ``_ff.lib``
@@ -57,8 +58,9 @@ Register mean clock arrival            ``views/<level>_ss.clock_mean``,
                                        ``_tt``, ``_ff``
 =====================================  ==========================================
 
-One SPEF serves every corner, because the kit has one set of extraction
-rules. Each timing view is written in a session of its own with one corner
+The three SPEF files hold the final stage's one extraction, copied under
+each corner's name, because the kit has one set of extraction rules. Each
+timing view is written in a session of its own with one corner
 loaded, from the constraints without the input driving cells, so that no
 view takes the clock-to-output of another corner or the port driver's
 delay. The constraints in ``constraints/`` are the ones to use at the chip
