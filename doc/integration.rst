@@ -89,7 +89,7 @@ of the release 1.0 build (``build/<level>/final/final.log``).
 =====================  ===========  ===========  ===========  ===========
 Registers              Base, SS     Base, FF     Burst, SS    Burst, FF
 =====================  ===========  ===========  ===========  ===========
-Top's own registers    393.3 ps     262.2 ps     394.4 ps     263.1 ps
+Top's own registers    393.3 ps     262.2 ps     393.8 ps     262.5 ps
 Slices' registers      400.7 ps     272.6 ps     389.7 ps     268.8 ps
 =====================  ===========  ===========  ===========  ===========
 
