@@ -95,7 +95,48 @@ three pending rows that named these faults, which were then removed:
 - clocks: port skew 21.8 ps at SS (limit 37.0 ps), clock slew 42.8 ps at TT
   (limit 60 ps), worst on ``u_cfg_regs.burst_gap_q[3]``.
 
-4. Weaknesses
+4. Own checks
+=============
+
+``make own-checks-burst`` ran on the release build after the rebuild, and
+every check passed: the four-state and saturation runs, equivalence of the
+synthesized and final netlists at both burst levels, scan shift through
+the ECO's chain order, the SLVT share (9.8% in the slice, 9.7% in the
+top), clocks at SS and FF, flat timing in both modes (function mode: setup
++3.4 ps at SS, hold +5.4 ps at FF) and the size count (207,905 placed and
+253,959 routed standard cells in the block).
+
+5. Release runs
+===============
+
+The release build of runs record 020 took commit 55c51af, and ``make
+burst-top`` rebuilt the burst top there. Its final DEF equals the working
+build's byte for byte (the GDS files differ in bytes and were not compared
+further). Only the burst top's stages ran again; the base levels and the
+burst slice were not laid out again at this commit, although the eco
+stage's script, which they also run, gained the steps above, which run
+only after a functional ECO.
+
+The sign-off runs were then made one top at a time:
+
+- fse_top, ``--release``: SIGNOFF PASS, 30 checks passed. Setup +11.8 ps at
+  SS, hold +5.7 ps at FF, IR drop 0.938%, 454.2 mW, the figures of run 016,
+  whose layout it is. This replaces the release run of runs record 020 that
+  the memory limit had stopped.
+- fse_top_burst, ``--record`` with the checks that give the recorded
+  figures (bench, size, placement, routing, power, slack, exceptions,
+  constrained and goals): all passed, and ``runs/signoff.csv`` took its
+  figures. Power is now 454.0 mW, each burst slice counted at the 102.7 mW
+  of its own run.
+- fse_top_burst, ``--release``: SIGNOFF PASS, 31 checks passed, with the
+  record check within its bars. Setup +13.2 ps at SS, hold +5.7 ps at FF,
+  IR drop 0.939% (VSS; VDD 0.597%), 0 router and DRC violations, coverage
+  100% of lines and 99.3% of branches, 93.3% and 95.0% of mutants caught.
+
+With the release runs of fse_slice and fse_slice_burst in runs record 020,
+every level of both revisions has passed the release bars.
+
+6. Weaknesses
 =============
 
 - The new registers and clock gates still hang on an existing leaf net, not

@@ -50,6 +50,8 @@ Run   Level      Stage reached   WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um
 020   burst      final           +3.4    0       +2.1     0         0    10,129 top   2020cf3
 020   burst      sign-off        +11.0   n/a     -0.7     0         n/a  10,130 top   2020cf3
 021   burst      final           +3.3    0       +5.3     0         0    10,127 top   309c49a
+021   fse_top    sign-off        +11.8   0       +5.7     0         0    10,079       65a783a
+021   burst      sign-off        +13.2   0       +5.7     0         0    10,128 top   55c51af
 ====  =========  ==============  ======  ======  =======  ========  ===  ===========  ================
 
 Run 007 measured the static IR drop of the top with its bump feed and set

@@ -23,55 +23,47 @@ Release 1.0 delivers two revisions with one outline and one pin list: the
 base, and the burst revision, which adds burst statistics (specification,
 section 12) as a patch in `eco/burst/`. The burst slice is placed anew in
 the base's floorplan, and the burst top is the base's routed top with the
-changed register logic brought in by a functional ECO (runs records 018
-and 019).
+changed register logic brought in by a functional ECO (runs records 018,
+019 and 021).
 
-**Release 1.0 is not signed off.** Three of the four levels are signed off
-and the burst top is not:
+**Release 1.0 is signed off.** All four levels gave SIGNOFF PASS with the
+release bars (`signoff run --release`) on the release build: fse_slice (29
+checks passed), fse_top (30), fse_slice_burst (30) and fse_top_burst (31).
+`signoff/pending` is empty. The burst top's earlier failures (slew at the
+burst slices' pins, hold on two scan hops and the port skew of a new
+register) were fixed in the ECO and its last repair (runs record 021).
 
-- fse_slice and fse_slice_burst gave SIGNOFF PASS with the release bars
-  (`signoff run --release`) on the release build.
-- fse_top's final DEF is byte for byte that of commit 59d23ab, whose whole
-  sign-off run gave SIGNOFF PASS (runs record 016). Its release run on the
-  release build was stopped by the machine's memory limit and was not run
-  again.
-- fse_top_burst, the base top with the burst logic brought in by a
-  functional ECO, gave SIGNOFF FAIL on three checks, each a row of
-  `signoff/pending` with its cause: slew at the slices' `ctl_data` pins and
-  two drain link inputs, hold of -0.7 ps on two scan-shift ends, and the
-  port skew of one new register (runs record 020). Its final netlist is
-  proven equivalent to the patched RTL. It passes every other check that
-  its release run reached before this landing (IR drop and LVS included),
-  which left DRC and routing unjudged.
-
-Every own check passed on both revisions (runs record 020).
+Every own check passed on both revisions (runs records 020 and 021).
 
 The next table gives the targets against the sign-off command's figures.
 The release build is `make signoff` on a clean checkout of commit 65a783a,
-with `build/` empty (THREADS = 8), with the burst top rebuilt after the ECO
-fix of commit 2020cf3, and the sign-off runs were made on it as `make
-release` and `make signoff` now make them (runs record 020). fse_top's
-figures are those of run 016, whose layout it is. Figures marked as an own
-check come from the own checks of the release build.
+with `build/` empty (THREADS = 8). The burst top was rebuilt in it at
+commit 55c51af after the fixes of runs record 021, and the sign-off runs
+were made on it as `make release` and `make signoff` now make them (runs
+records 020 and 021). The base levels' layouts are those of commit
+59d23ab (run 016), byte for byte. The landing commit's eco stage script
+has steps that run only after a functional ECO, and the base levels and
+the burst slice were not laid out again at that commit. Figures marked as
+an own check come from the own checks of the release build.
 
 | Target | Specification | fse_slice | fse_top | fse_slice_burst | fse_top_burst |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | release PASS | PASS (run 016), release run stopped | release PASS | FAIL: electrical, slack, clocks |
-| Core clock, setup at SS | 740.74 ps, slack >= 0 | +7.8 ps | +11.8 ps | +36.4 ps | +11.0 ps |
-| Hold at FF | slack >= 0 | +7.3 ps | +5.7 ps | +7.4 ps | -0.7 ps on 2 scan-shift ends |
+| Sign-off verdict | SIGNOFF PASS | release PASS | release PASS | release PASS | release PASS |
+| Core clock, setup at SS | 740.74 ps, slack >= 0 | +7.8 ps | +11.8 ps | +36.4 ps | +13.2 ps |
+| Hold at FF | slack >= 0 | +7.3 ps | +5.7 ps | +7.4 ps | +5.7 ps |
 | Records a cycle, workload run | >= 4.0 | 1.0003 for one slice | 4.0 (bench) | 1.0003 for one slice | 4.0 (bench) |
 | Partition utilization | 59% base, near 64% burst | 59.3% | n/a | 62.7% | n/a |
 | Die area (goal) | 28,380 to 28,480 um2; top at most 213,000 um2 | 28,422 um2 | 211,634 um2 | 28,422 um2 | 211,634 um2 |
-| Static IR drop a rail | 0.8% slice, 2.2% top | 0.429% | 0.938% | 0.501% | check passed, figure not yet printed |
-| Power (workload) | | 102.8 mW | 454.2 mW | 102.7 mW | 43.3 mW (see below) |
+| Static IR drop a rail | 0.8% slice, 2.2% top | 0.429% | 0.938% | 0.501% | 0.939% |
+| Power (workload) | | 102.8 mW | 454.2 mW | 102.7 mW | 454.0 mW |
 | Bank loop reserve at SS | >= 80 ps in the base | 85.4 ps (own check) | n/a | spent by the burst logic | n/a |
-| SLVT share of cells | <= 35% | 10.1% (own check) | 9.8% (own check) | 9.8% (own check) | 9.8% (own check) |
-| Router DRC violations | 0 | 0 | 0 | 0 | 0 (flow) |
-| Line and branch coverage | 90% | 100% and 98.1% | 100% and 99.3% | 100% and 98.3% | check passed |
-| Mutants caught | 85% and 70% | 96.7% and 95.0% | 93.3% and 95.0% | 96.7% and 95.0% | check passed |
+| SLVT share of cells | <= 35% | 10.1% (own check) | 9.8% (own check) | 9.8% (own check) | 9.7% (own check) |
+| Router DRC violations | 0 | 0 | 0 | 0 | 0 |
+| Line and branch coverage | 90% | 100% and 98.1% | 100% and 99.3% | 100% and 98.3% | 100% and 99.3% |
+| Mutants caught | 85% and 70% | 96.7% and 95.0% | 93.3% and 95.0% | 96.7% and 95.0% | 93.3% and 95.0% |
 | Equivalence of the final netlist | proven | pass (own check) | pass (own check) | pass (own check) | pass (own check) |
 | Channels between slices | at most 12 um | n/a | 11.988 um each | n/a | 11.988 um each |
-| Flat timing across the levels | slack >= 0 | n/a | +4.9 ps setup, +5.5 ps hold (own check) | n/a | +3.4 ps setup, +2.2 ps hold (own check) |
+| Flat timing across the levels | slack >= 0 | n/a | +4.9 ps setup, +5.5 ps hold (own check) | n/a | +3.4 ps setup, +5.4 ps hold (own check) |
 
 Both revisions' dies are 153.900 x 184.680 um for the slice and 651.564 x
 324.810 um for the top, and the burst levels' pins, pin order and outline
@@ -81,35 +73,20 @@ section 1).
 
 Open items and known weaknesses:
 
-- fse_top_burst fails sign-off's electrical, slack and clocks checks
-  (`signoff/pending`). The top's ECO keeps the base's repeaters and runs no
-  slew repair, its hold margin of 2 ps is short of sign-off's extraction,
-  and it hung the new registers on an existing leaf net at the head of a
-  chain (runs record 020). The fix, a slew repair, a wider hold margin and
-  a clock branch of their own, is not made.
-- The burst top's power reads 43.3 mW against the base top's 454.2 mW.
-  Its macros count 23.5 mW against 434.6 mW, so the four burst slices
-  counted almost nothing. Neither slice's timing views carry power, and
-  the burst top's power check ran while the burst slice's own sign-off run
-  was emptying and rewriting that level's report folder. That is the
-  likely cause, but it was not checked, and the power check was not run
-  again.
-- The release run of fse_top was stopped by the machine's memory limit
-  (exit 137) after 15 checks had passed, while other sign-off runs shared
-  the machine, and was not run again. The base top's final DEF in the
-  release build is byte for byte that of commit 59d23ab, whose whole
-  sign-off run gave SIGNOFF PASS (runs record 016), so fse_top is signed
-  off but has not passed the release bars.
-- The burst top's functional ECO took its neighbour registers as every
-  register instead of those of `u_cfg_regs`, since make passed the slice's
-  pattern on to the top's call. The new registers hang on an existing leaf
-  net of the clock tree (runs record 019). Scan shift and equivalence hold
-  on that layout, and sign-off's clocks check fails on it.
+- The burst top's new registers and clock gates hang on an existing leaf
+  net of the clock tree, in front of the clock gate of `u_cfg_regs`, not on
+  a branch balanced by the tree builder. Their clock pins meet the clock
+  limits (runs record 021), but their skew is not balanced by design.
+- The burst slice's new placement put some input ports' first cells far
+  from their pins (89 um for `ctl_data[21]`), so its views load the top's
+  nets up to 29 fF a pin. The top's ECO buffers the nets that its flow
+  reads over a limit; `u_slice0/ctl_data[22]` is left at 0.2363 ns against
+  0.2415 ns at SS (runs record 021).
 - The ECO judges the cones of more than 14 leaves unchanged on sampled
   values only. The equivalence check of the burst top's final netlist is
   what proves that none of them changed (runs record 019).
-- `make handoff` writes one SPEF a level, which serves every corner, since
-  the kit has one set of extraction rules.
+- `make handoff` writes a SPEF for each corner, but all three hold one
+  extraction, since the kit has one set of extraction rules.
 - The top's equivalence check finds a fault in its output logic, but gave
   no answer, and so failed, on a fault in a register's next-state logic
   (runs record 013).
@@ -138,7 +115,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks of every landing (the test command, run by `.ci/run`, about 30 minutes on 15 cores) |
+| `make ci` | the checks of every landing (the test command, run by `.ci/run`, 30 to 40 minutes on 15 cores) |
 | `make handoff LEVEL=fse_slice` | the slice from RTL to GDS and its views, in `build/fse_slice/` |
 | `make handoff LEVEL=fse_top` | the top, after the slice |
 | `make flow` | both levels to GDS, each followed by the flow gate |
