@@ -57,3 +57,7 @@ Run   Level      Stage reached   WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um
 Run 007 measured the static IR drop of the top with its bump feed and set
 the top's power grid, and run 008 brought up the flow gate. Their records
 carry no layout figures of their own.
+
+``runs/signoff/`` holds a short excerpt of each level's release run on the
+release build of runs records 020 and 021 (verdict, checks and main
+figures), written by ``runs/excerpt.py`` from the run's report.

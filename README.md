@@ -35,6 +35,8 @@ register) were fixed in the ECO and its last repair (runs record 021).
 
 Every own check passed on both revisions (runs records 020 and 021).
 
+Excerpts of the four release runs' reports are in `runs/signoff/`.
+
 The next table gives the targets against the sign-off command's figures.
 The release build is `make signoff` on a clean checkout of commit 65a783a,
 with `build/` empty (THREADS = 8). The burst top was rebuilt in it at
