@@ -159,13 +159,15 @@ previous_final   := eco
 $(foreach stage,$(LATE_STAGES),$(eval $(stage)_INPUTS := \
     $(OUT)/$(previous_$(stage))/$(previous_$(stage)).odb $(FLOW_DIR)/$(stage).tcl $(LAYOUT_COMMON)))
 
+cts_INPUTS += $(FLOW_DIR)/scan_order.tcl
+
 floorplan_SECTIONS    := Kit Floorplan Pins Power
 pdn_SECTIONS          := Kit Power
 scan_swap_SECTIONS    := Kit Scan
 global_place_SECTIONS := Kit Placement
 scan_stitch_SECTIONS  := Kit Scan
 place_SECTIONS        := Kit Placement
-cts_SECTIONS          := Kit Clock_tree
+cts_SECTIONS          := Kit Clock_tree Scan
 setup_SECTIONS        := Kit Repair
 hold_SECTIONS         := Kit Clock_tree Repair
 groute_SECTIONS       := Kit Clock_tree Repair Routing
@@ -532,6 +534,16 @@ size:
 	  --top $(BUILD)/fse_top --lef $(CELL_LEFS) $(SRAM_LEF) $(SLICE_LEF) \
 	  $(if $(SIZE_TOP_PLACE),--top-place $(SIZE_TOP_PLACE))
 
+# Hold repair's cells in both levels' routed layouts, and those of them
+# that serve only scan inputs.
+.PHONY: hold-cells
+
+hold-cells:
+	mkdir -p $(BUILD)/size
+	python3 $(FLOW_DIR)/report_hold_cells.py --lef $(CELL_LEFS) \
+	  --def $(BUILD)/fse_slice/final/final.def $(BUILD)/fse_top/final/final.def \
+	  | tee $(BUILD)/size/hold_cells.txt
+
 # Four-state check of the top's control outputs after reset, on the RTL,
 # with the kit cells that the RTL instantiates modelled from Liberty
 VERIF_BUILD ?= $(BUILD)/verif
@@ -559,12 +571,12 @@ saturation: $(XCHECK_OUT)/cells.v
 	  $(TB_DIR)/fse_scoreboard.sv $(TB_DIR)/fse_axis_sink.sv $(TB_DIR)/fse_tb.sv,$(SATURATION_OUT)/long_flow.log, \
 	  -D FSE_SRAM_BACKDOOR +test=long_flow)
 
-# Scan shift through every chain of the level's placed netlist. At the top,
-# each slice instance holds the slice's placed netlist and its chains.
-SCAN_DEF          ?= $(OUT)/place/place.def
-SCAN_CHAINS       ?= $(OUT)/scan_stitch/chains.tsv
-SCAN_BLOCK_DEF    ?= $(BUILD)/fse_slice/place/place.def
-SCAN_BLOCK_CHAINS ?= $(BUILD)/fse_slice/scan_stitch/chains.tsv
+# Scan shift through every chain of the level's routed netlist. At the top,
+# each slice instance holds the slice's routed netlist and its chains.
+SCAN_DEF          ?= $(OUT)/final/final.def
+SCAN_CHAINS       ?= $(OUT)/cts/chains.tsv
+SCAN_BLOCK_DEF    ?= $(BUILD)/fse_slice/final/final.def
+SCAN_BLOCK_CHAINS ?= $(BUILD)/fse_slice/cts/chains.tsv
 SCAN_OUT          := $(VERIF_BUILD)/scan_$(LEVEL)
 
 ifeq ($(LEVEL),fse_top)

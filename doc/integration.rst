@@ -126,7 +126,8 @@ and read-back of 0x06.
 The block has 44 scan chains: 8 in each slice (``scan_in[8s+c]``), 11 in the
 top on ``clk`` (``scan_in[42:32]``) and one on ``cfg_clk``
 (``scan_in[43]``). The chains hold mux-D scan flops, and the flow writes each
-chain's order to ``scan_stitch/chains.tsv``. In the burst top the new
+chain's order to ``cts/chains.tsv``, since the chains are restitched along
+the clock tree. In the burst top the new
 registers of BURST_GAP_NS are spliced into a chain of the top by the ECO,
 which writes the changed order beside its database. The reset
 synchronizers are not on the chains.

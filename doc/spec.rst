@@ -431,6 +431,12 @@ Every flop outside the reset synchronizers is a mux-D scan flop. Each slice
 has 8 chains. The top has 11 chains on ``clk`` and 1 on ``cfg_clk``. Each
 chain is on one clock, under 1,500 flops, and none ends on a synchronizer's
 first stage. During shift, ``rst_n`` and ``cfg_rst_n`` are held inactive.
+The chains are stitched by location after the first global placement and
+restitched once the clock tree is built, in the tree's depth-first order,
+so that consecutive flops share a leaf wherever the chain allows. A chain
+then crosses between branches of the tree only at the few hops where the
+order climbs the tree, and the chains' lengths stay within 2% of an even
+split.
 
 LVT is the main threshold, for flops and the clock tree. SLVT is used where
 timing needs it, at most 35% of the cells of each level.

@@ -144,6 +144,25 @@ proc clock_root {net} {
     return $root
 }
 
+# A scan flop's QN net, made for a flop whose QN the logic leaves open.
+proc scan_output_net {inst} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "scan_[$inst getName]_QN"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc port_bit_net {port bit} {
+    set bterm [[ord::get_db_block] findBTerm "$port\[$bit\]"]
+    if {$bterm eq "NULL"} {
+        error "no port $port\[$bit\]"
+    }
+    return $bterm
+}
+
 proc compare_x {a b} {
     return [expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}]
 }
@@ -426,20 +445,36 @@ proc tune_port_clock {stage scene estimate} {
     unset_dont_touch $fine
     unset_dont_use [get_lib_cells $::port_clock_fine_cells]
     set pins [get_pins -hierarchical $::port_flops/CLK]
-    set best ""
-    foreach master $::port_clock_fine_cells {
-        replace_cell $fine [lindex [get_lib_cells */$master] 0]
-        {*}$estimate
-        set aim [expr {[mean_clock_arrival clk {*}$scene] - $::port_clock_lead}]
-        set error [expr {[mean_pin_arrival $pins $scene] - $aim}]
-        if {$best eq "" || abs($error) < abs($best_error)} {
-            set best $master
-            set best_error $error
+    set added 0
+    while 1 {
+        set best ""
+        foreach master $::port_clock_fine_cells {
+            replace_cell $fine [lindex [get_lib_cells */$master] 0]
+            {*}$estimate
+            set aim [expr {[mean_clock_arrival clk {*}$scene] - $::port_clock_lead}]
+            set error [expr {[mean_pin_arrival $pins $scene] - $aim}]
+            if {$best eq "" || abs($error) < abs($best_error)} {
+                set best $master
+                set best_error $error
+            }
         }
+        # The routed tree can slow the registers' mean past the tuned
+        # cell's range, so the branch then takes another delay buffer.
+        if {$best_error > -$::port_clock_step / 2.0 || $added >= $::spine_delay_limit} {
+            break
+        }
+        set fine_input [get_pins -of_objects $fine -filter "direction == input"]
+        set location [[[ord::get_db_block] findInst [get_full_name $fine]] getLocation]
+        insert_buffer -buffer_cell $::spine_delay_buffer -load_pins $fine_input \
+            -location [list [dbu_to_um [lindex $location 0]] [dbu_to_um [lindex $location 1]]] \
+            -buffer_name clk_port_delay -net_name clk_port_delay
+        set_dont_touch [get_cells clk_port_delay*]
+        incr added
     }
     replace_cell $fine [lindex [get_lib_cells */$best] 0]
     {*}$estimate
     set_dont_touch $fine
+    puts "figure $stage port_clock_delay_buffers_added $added"
     puts "figure $stage port_clock_cell $best"
     puts "figure $stage port_clock_error [format %.1f $best_error]"
     return $best

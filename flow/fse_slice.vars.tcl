@@ -117,6 +117,12 @@ set scan_in_port     scan_in
 set scan_out_port    scan_out
 set scan_buffer      BUFx2_ASAP7_75t_L
 
+# After the tree, chains are cut where a leaf changes within this share of
+# a chain's length of the even split, and a chain's ends sit on leaves
+# within this many ps of the registers' mean.
+set scan_balance_window 0.02
+set scan_port_offset    12.0
+
 # Synchronizer first stages: never the last flop of a chain.
 set sync_first_regexp {stage1_q}
 

@@ -190,12 +190,13 @@ set port_flops       {gen_port*.u_record_port.in_*_q*}
 
 # Their branch (cts.tcl): leaves of this kind for each group of flops, a
 # lead on the top's registers' mean at SS, delay buffers while the flops
-# come earlier than their aim by this much, and the kinds of the tuned
-# cell, about 10 to 60 ps at SS.
+# come earlier than their aim by this much, one delay buffer's delay at
+# SS, and the kinds of the tuned cell, about 10 to 60 ps at SS.
 set port_clock_group  30
 set port_clock_leaf   BUFx8_ASAP7_75t_SL
 set port_clock_lead   5.0
 set port_clock_coarse 45.0
+set port_clock_step   18.0
 set port_clock_fine_cells {
     BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL
     HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL
@@ -264,6 +265,12 @@ set scan_enable      scan_en
 set scan_in_port     scan_in
 set scan_out_port    scan_out
 set scan_buffer      BUFx2_ASAP7_75t_L
+
+# After the tree, chains are cut where a leaf changes within this share of
+# a chain's length of the even split, and a chain's ends sit on leaves
+# within this many ps of the registers' mean.
+set scan_balance_window 0.02
+set scan_port_offset    12.0
 
 # Synchronizer first stages: never the last flop of a chain.
 set sync_first_regexp {stage1_q}

@@ -75,24 +75,6 @@ proc fix_chain_end {order} {
 # Stitching
 # ----------------------------------------------------------------------------
 
-proc output_net {inst} {
-    set iterm [$inst findITerm QN]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block "scan_[$inst getName]_QN"]
-        $iterm connect $net
-    }
-    return $net
-}
-
-proc port_bit_net {port bit} {
-    set bterm [$::block findBTerm "$port\[$bit\]"]
-    if {$bterm eq "NULL"} {
-        error "no port $port\[$bit\]"
-    }
-    return $bterm
-}
-
 # The scan output port loses its tie from the RTL and gets a buffer from
 # the last flop, so no functional net is joined to a port.
 proc drive_scan_out {bterm from_net chain} {
@@ -138,7 +120,7 @@ foreach {clock count} $scan_clocks {
         set position 0
         foreach inst $order {
             [$inst findITerm SI] connect $previous
-            set previous [output_net $inst]
+            set previous [scan_output_net $inst]
             puts $order_file "$bit\t$clock\t$position\t[$inst getName]"
             incr position
         }

@@ -33,7 +33,7 @@ endif
 # go into the base's final database, which is routed again where it changed.
 function_eco_INPUTS   := $(OUT)/synth/$(LEVEL).v $(ECO_BASE)/synth/$(LEVEL).v \
                          $(ECO_BASE)/final/final.odb $(ECO_BASE)/final/final.def \
-                         $(ECO_BASE)/scan_stitch/chains.tsv $(FLOW_DIR)/eco_cones.py \
+                         $(ECO_BASE)/cts/chains.tsv $(FLOW_DIR)/eco_cones.py \
                          $(FLOW_DIR)/function_eco.tcl $(LAYOUT_COMMON) \
                          $(filter-out $(SRAM_LEF),$(MACRO_LEFS)) \
                          $(filter-out $(SRAM_LIB),$(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS))
@@ -43,7 +43,7 @@ function_eco_SECTIONS := Kit Scan Routing Fill
 $(eval $(call stamp_rule,function_eco))
 
 $(OUT)/function_eco/function_eco.odb: export ECO_BASE_ODB    := $(ECO_BASE)/final/final.odb
-$(OUT)/function_eco/function_eco.odb: export ECO_BASE_CHAINS := $(ECO_BASE)/scan_stitch/chains.tsv
+$(OUT)/function_eco/function_eco.odb: export ECO_BASE_CHAINS := $(ECO_BASE)/cts/chains.tsv
 $(OUT)/function_eco/function_eco.odb: export ECO_EDITS       := $(OUT)/function_eco/edits.tcl
 $(OUT)/function_eco/function_eco.odb: $(OUT)/function_eco/inputs.md5
 	mkdir -p $(@D)
