@@ -694,60 +694,60 @@ ci-layout:
 	$(call ci_step,early_fse_top,signoff run signoff/fse_top.toml -j $(CI_JOBS) \
 	  --early $(BUILD)/fse_top/place/place.def --out $(CI_OUT)/early_fse_top)
 	$(call ci_step,flow_fse_slice_burst,$(MAKE) burst-slice THREADS=8)
+	$(call ci_step,early_fse_slice_burst,signoff run signoff/fse_slice_burst.toml -j $(CI_JOBS) \
+	  --early $(BURST_BUILD)/fse_slice/place/place.def --out $(CI_OUT)/early_fse_slice_burst)
 	$(call ci_step,flow_fse_top_burst,$(MAKE) burst-top THREADS=8)
+	$(call ci_step,early_fse_top_burst,signoff run signoff/fse_top_burst.toml -j $(CI_JOBS) \
+	  --early $(BURST_BUILD)/fse_top/function_eco/function_eco.def --out $(CI_OUT)/early_fse_top_burst)
 
 ci-netlist:
 	$(call ci_step,equiv_fse_slice,$(MAKE) equiv LEVEL=fse_slice THREADS=4)
 	$(call ci_step,equiv_fse_top,$(MAKE) equiv LEVEL=fse_top THREADS=4)
 	$(call ci_step,scan_fse_slice,$(MAKE) scan-shift LEVEL=fse_slice)
 	$(call ci_step,scan_fse_top,$(MAKE) scan-shift LEVEL=fse_top)
-
-ci-summary:
-	@passed=$$(grep -c '^pass' $(CI_RESULTS)); failed=$$(grep -c '^fail' $(CI_RESULTS)); \
-	 echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+	$(call ci_step,equiv_fse_slice_burst,$(MAKE) equiv LEVEL=fse_slice THREADS=4 $(BURST_ARGS))
+	$(call ci_step,equiv_fse_top_burst,$(MAKE) equiv LEVEL=fse_top THREADS=4 $(BURST_ARGS) \
+	  $(BURST_TOP_CHECK_ARGS))
 
 # Every level of both revisions from RTL to GDS, then the sign-off command
-# at each, with its figures written to the runs table, and the own checks
-# that it doesn't make. Each top's sign-off runs beside a slice's and the
-# own checks, which read only what the flow built, and one top runs at a
-# time: two tops' runs beside the rest outgrew the machine's 47 GB. The
-# release bars are a run of their own on the same build (make release),
-# since the command compares a release with the record and won't write the
-# record in it.
-SIGNOFF_JOBS_TOP   ?= 5
-SIGNOFF_JOBS_SLICE ?= 3
+# at each and the own checks of both revisions. Both slices run first, side
+# by side, and each top only after its slice has passed, since a top reads
+# its slices' power and verdict from the slice's run, which empties its
+# folder when it starts. The tops then run side by side. The run writes
+# the record (--record), or with RELEASE=1 applies the release bars
+# (--release), which compare each level with the committed record. Each
+# run's start and end go to signoff_times.txt.
+SIGNOFF_JOBS_TOP   ?= 6
+SIGNOFF_JOBS_SLICE ?= 6
 SIGNOFF_LEVELS     := fse_top fse_slice fse_top_burst fse_slice_burst
+SIGNOFF_MODE       := $(if $(RELEASE),--release,--record)
+SIGNOFF_TIMES      := $(BUILD)/signoff_times.txt
 
-.PHONY: signoff release own-checks own-checks-burst $(addprefix signoff-,$(SIGNOFF_LEVELS)) \
-        $(addprefix release-,$(SIGNOFF_LEVELS))
+.PHONY: signoff release own-checks own-checks-burst $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
 signoff:
 	$(MAKE) flow
 	$(MAKE) burst-flow
 	$(MAKE) bumps
-	$(MAKE) -j2 signoff-fse_top signoff-fse_slice
-	$(MAKE) -j2 signoff-fse_top_burst signoff-fse_slice_burst
+	$(MAKE) -j2 signoff-fse_slice signoff-fse_slice_burst
+	$(MAKE) -j2 signoff-fse_top signoff-fse_top_burst
+	status=0; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks-burst || status=1; \
+	exit $$status
 
 signoff-fse_top signoff-fse_top_burst: signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_TOP) --record
+	@echo "$$(date -u '+%F %T') start $*" >> $(SIGNOFF_TIMES)
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_MODE)
+	@echo "$$(date -u '+%F %T') end $*" >> $(SIGNOFF_TIMES)
 
-signoff-fse_slice:
-	signoff run signoff/fse_slice.toml -j $(SIGNOFF_JOBS_SLICE) --record
-	$(MAKE) own-checks
-
-signoff-fse_slice_burst:
-	signoff run signoff/fse_slice_burst.toml -j $(SIGNOFF_JOBS_SLICE) --record
-	$(MAKE) own-checks-burst
+signoff-fse_slice signoff-fse_slice_burst: signoff-%:
+	@echo "$$(date -u '+%F %T') start $*" >> $(SIGNOFF_TIMES)
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_SLICE) $(SIGNOFF_MODE)
+	@echo "$$(date -u '+%F %T') end $*" >> $(SIGNOFF_TIMES)
 
 release:
-	$(MAKE) -j2 release-fse_top release-fse_slice
-	$(MAKE) -j2 release-fse_top_burst release-fse_slice_burst
-
-release-fse_top release-fse_top_burst: release-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_TOP) --release --out $(BUILD)/release/$*
-
-release-fse_slice release-fse_slice_burst: release-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_SLICE) --release --out $(BUILD)/release/$*
+	$(MAKE) signoff RELEASE=1
 
 # Every own check runs, and the target fails at the end if any failed.
 own-checks:

@@ -122,8 +122,8 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make handoff LEVEL=fse_top` | the top, after the slice |
 | `make flow` | both levels to GDS, each followed by the flow gate |
 | `make bumps` | the IR analysis of both levels and the top's bump file for sign-off |
-| `make signoff` | all four levels from a clean checkout to GDS, the burst ones included, then the sign-off command at each with `--record`, and the own checks of both revisions (about 5 hours on 15 cores, one top at a time) |
-| `make release` | the sign-off command with the release bars at each level, on the build of `make signoff` |
+| `make signoff` | all four levels from a clean checkout to GDS, the burst ones included, then the sign-off command with `--record` at both slices side by side and at both tops after them, and the own checks of both revisions; `make signoff RELEASE=1` applies the release bars (`--release`) in place of writing the record |
+| `make release` | the same as `make signoff RELEASE=1` |
 | `make own-checks` | the checks that the sign-off command doesn't make: four-state, byte-count saturation, equivalence, scan shift, SLVT share, clocks, the bank loop's reserve, flat timing and the size count |
 | `make burst-flow` | the burst sources from the patch, the burst slice placed anew in the base's floorplan, and the burst top by functional ECO on the routed base top, in `build/burst/` |
 | `make own-checks-burst` | the own checks of the burst levels, from the patched sources and `build/burst/` |
