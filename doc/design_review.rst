@@ -13,7 +13,8 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second reading of the plan against the
 requirements added cases S1 to S3. A review of what landed after the first
 full pass added C1 to C7, and a review of the burst revision's
-specification against the requirements alone added B1 to B5. Each finding
+specification against the requirements alone added B1 to B5. A reading of
+release 1.0 as a hand-off added D1 to D7. Each finding
 that held is listed in the next table with its failing case, its severity,
 the fix now in the specification or the flow and the test or run that
 covers it.
@@ -277,3 +278,35 @@ covers it.
        the measured one: 180,301 placed and 243,241 routed standard cells
        for the block (specification, section 1).
      - make size
+   * - D1
+     - Most hold cells served only scan hops: 6,882 of the routed slice's
+       10,398 and 13,159 of the top's 14,973, since the chains were
+       stitched before the tree and crossed its branches at most hops.
+     - serious
+     - The chains are restitched along the built tree in depth-first
+       order, cut at leaf changes near an even split; 84 and 65 scan-only
+       hold cells remain (runs record 022).
+     - make hold-cells; scan shift on the routed netlists (in CI)
+   * - D5
+     - CI ran no early sign-off run of the burst levels and proved neither
+       burst level's last netlist.
+     - minor
+     - CI runs the early run of the burst slice's placement and the burst
+       top's ECO database, and proves both burst netlists.
+     - make ci
+   * - D6
+     - Each top's sign-off ran beside its slice's, whose run empties the
+       folder that the top reads its slices' power and verdict from; run
+       020 counted the burst slices at almost nothing.
+     - serious
+     - make signoff runs both slices first and the tops only after both
+       have passed, and logs each run's start and end.
+     - make signoff (signoff_times.txt)
+   * - D7
+     - Release 1.0's figures came from a build that was partly rebuilt at a
+       later commit, with the sign-off runs started by hand.
+     - serious
+     - make signoff RELEASE=1 applies the release bars in the same run that
+       builds every level from a clean checkout, after the record is
+       renewed in the working build.
+     - the release run of release 1.1

@@ -4,13 +4,12 @@
 # ----------------------------------------------------------------------------
 """Usage: report_hold_cells.py --lef LEF... --def DEF...
 
-Counts the cells that hold repair placed (instances named hold*) in each
-DEF, and those among them whose output reaches only scan inputs (SI),
-through other repair cells and buffers, with their area. Prints one line
-a DEF."""
+Counts the cells that hold repair placed (instances named hold*, and
+eco_hold* after an ECO) in each DEF, and those among them whose output
+reaches only scan inputs (SI), through other repair cells and buffers,
+with their area. Prints one line a DEF."""
 
 import argparse
-
 import re
 import sys
 
@@ -103,7 +102,7 @@ def count(path, areas):
         loads = [(inst, pin) for inst, pin in connections if inst == "PIN" or pin not in OUTPUT_PINS]
         for inst in drivers:
             loads_of[inst] = loads
-    hold = sorted(name for name in masters if name.startswith("hold"))
+    hold = sorted(name for name in masters if name.startswith(("hold", "eco_hold")))
 
     memo = {}
 

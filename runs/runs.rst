@@ -52,6 +52,10 @@ Run   Level      Stage reached   WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um
 021   burst      final           +3.3    0       +5.3     0         0    10,127 top   309c49a
 021   fse_top    sign-off        +11.8   0       +5.7     0         0    10,079       65a783a
 021   burst      sign-off        +13.2   0       +5.7     0         0    10,128 top   55c51af
+022a  fse_slice  final           +4.2    0       +8.8     0         0    6,530        dc397dc
+022b  fse_top    final           +13.9   0       +6.9     0         0    9,201        dc397dc
+022c  burst      final           +31.8   0       +10.2    0         0    6,870 slice  dc397dc
+022d  burst      final           +7.8    0       +6.0     0         0    9,248 top    dc397dc
 ====  =========  ==============  ======  ======  =======  ========  ===  ===========  ================
 
 Run 007 measured the static IR drop of the top with its bump feed and set
