@@ -532,6 +532,18 @@ size:
 	  --top $(BUILD)/fse_top --lef $(CELL_LEFS) $(SRAM_LEF) $(SLICE_LEF) \
 	  $(if $(SIZE_TOP_PLACE),--top-place $(SIZE_TOP_PLACE))
 
+# Workload power of each level by group, from the sign-off command's power
+# runs in POWER_SIGNOFF. A top's run takes each slice's power from that
+# slice's own run, so the slices' runs must be current first.
+POWER_SIGNOFF ?= $(BUILD)/signoff
+POWER_LEVELS  ?= fse_slice fse_slice_burst fse_top fse_top_burst
+
+.PHONY: power-groups
+
+power-groups:
+	python3 $(FLOW_DIR)/report_power_groups.py --signoff $(POWER_SIGNOFF) --config signoff \
+	  --out $(BUILD)/power_groups $(POWER_LEVELS)
+
 # Four-state check of the top's control outputs after reset, on the RTL,
 # with the kit cells that the RTL instantiates modelled from Liberty
 VERIF_BUILD ?= $(BUILD)/verif
