@@ -2,17 +2,18 @@
 # ----------------------------------------------------------------------------
 # report_power_groups.py  Workload power of a level by cell group
 # ----------------------------------------------------------------------------
-"""Usage: report_power_groups.py --signoff DIR --config DIR [--out DIR] LEVEL...
+"""Usage: report_power_groups.py --signoff RUNS --config CONFIGS [--out DIR] LEVEL...
 
-Reads the power run of each level in DIR/LEVEL (power/instances.tsv and
-report.json) and its sign-off configuration CONFIG/LEVEL.toml, and prints
+Reads the power run of each level in RUNS/LEVEL (power/instances.tsv and
+report.json) and its sign-off configuration CONFIGS/LEVEL.toml, and prints
 the level's power by group, with leakage and the macros' fixed power in
 columns of their own and the energy over the workload window.
 
-The sign-off power adds a fixed power to each macro instance: power.macro_mw
-where the configuration gives one, else the power of the block's own run.
-That part is in no column of instances.tsv, so it is taken from the same
-sources here, and the groups must then add up to the run's power_mw."""
+The sign-off power adds a fixed power to each macro that is in no column of
+instances.tsv: power.macro_mw where the configuration gives one, and for a
+hardened slice the power of the slice's own run. The SRAMs' part is taken
+from the configuration, the slices' part is what remains of the run's
+power_mw, and that must equal the slices' own runs."""
 
 import argparse
 import json
@@ -114,8 +115,9 @@ def read_config(path, seen=None):
     return tables
 
 
-def fixed_power_mw(config_path, signoff_dir):
-    """Fixed power of one instance of each macro master, in mW."""
+def fixed_power(config_path, signoff_dir):
+    """Fixed power of one instance of each macro master in mW, and the
+    hardened blocks' own runs as (power in mW, report, verdict)."""
     tables = read_config(config_path)
     names = {}
     for table in tables:
@@ -123,27 +125,33 @@ def fixed_power_mw(config_path, signoff_dir):
     fixed = {}
     for table in tables:
         fixed.update(table.get("power", {}).get("macro_mw", {}))
+    blocks = {}
     for table in tables:
         for macro in table.get("macro", []):
             name = macro["name"]
-            if name in fixed:
+            if name in fixed or not SLICE.match(name):
                 continue
             report = macro.get("report", os.path.join(signoff_dir, name, "report.json"))
             report = re.sub(r"\$(\w+)", lambda found: names[found.group(1)], report)
-            fixed[name] = read_report(report, need_power_check=False)["power_mw"]
-    return fixed
+            with open(report) as handle:
+                own = json.load(handle)
+            power = own.get("figures", {}).get("power_mw")
+            if not isinstance(power, (int, float)):
+                raise ValueError(f"{report}: no figure power_mw")
+            blocks[name] = (power, report, own.get("verdict"))
+    return fixed, blocks
 
 
 # ----------------------------------------------------------------------------
 # Power run
 # ----------------------------------------------------------------------------
 
-def read_report(path, need_power_check=True):
+def read_report(path):
     with open(path) as handle:
         report = json.load(handle)
     figures = report.get("figures", {})
     status = report.get("checks", {}).get("power", {}).get("status")
-    if status != "pass" and need_power_check:
+    if status != "pass":
         raise ValueError(f"{path}: the power check did not pass (status {status})")
     for name in ("power_mw", "workload_ns", "internal_power_mw", "switching_power_mw",
                  "leakage_power_mw"):
@@ -183,17 +191,38 @@ def read_instances(path, fixed):
     return groups, parts, everything
 
 
-def reconcile(everything, figures):
-    """The instances' sums against the run's own figures."""
+def reconcile(groups, everything, figures, blocks):
+    """The instances' sums against the run's own figures. What the run adds
+    for hardened blocks is the rest of power_mw, and goes to the slices'
+    fixed column. Returns a fault to report once the table is printed."""
     pairs = [("internal", "internal_power_mw"), ("switching", "switching_power_mw"),
              ("leakage", "leakage_power_mw")]
     for column, figure in pairs:
         mw = everything[column] * 1e3
         if abs(mw - figures[figure]) > MATCH * max(figures[figure], 1.0):
             raise ValueError(f"{column} adds up to {mw:.4f} mW, the run gave {figure} = {figures[figure]:.4f}")
-    mw = total(everything) * 1e3
-    if abs(mw - figures["power_mw"]) > MATCH * figures["power_mw"]:
-        raise ValueError(f"the groups add up to {mw:.4f} mW, the run gave power_mw = {figures['power_mw']:.4f}")
+
+    rest_mw = figures["power_mw"] - total(everything) * 1e3
+    if abs(rest_mw) <= MATCH * figures["power_mw"]:
+        rest_mw = 0.0
+    slices = groups["slices"]
+    if slices["count"] == 0:
+        if rest_mw != 0.0:
+            raise ValueError(f"the groups add up to {total(everything) * 1e3:.4f} mW, "
+                             f"the run gave power_mw = {figures['power_mw']:.4f}")
+        return None
+    slices["fixed"] += rest_mw * 1e-3
+    everything["fixed"] += rest_mw * 1e-3
+
+    # Each block instance must count with its own run's power
+    if len(blocks) != 1:
+        raise ValueError(f"{len(blocks)} hardened block masters, one wanted")
+    own_mw, report, verdict = next(iter(blocks.values()))
+    wanted_mw = slices["count"] * own_mw
+    if abs(rest_mw - wanted_mw) > MATCH * wanted_mw:
+        return (f"the run counted {rest_mw:.3f} mW for its {slices['count']} slices, their own run "
+                f"gives {own_mw:.3f} mW each ({report}, verdict {verdict})")
+    return None
 
 
 # ----------------------------------------------------------------------------
@@ -247,16 +276,19 @@ def main():
     for level in args.levels:
         folder = os.path.join(args.signoff, level)
         try:
-            fixed = fixed_power_mw(os.path.join(args.config, f"{level}.toml"), args.signoff)
+            fixed, blocks = fixed_power(os.path.join(args.config, f"{level}.toml"), args.signoff)
             figures = read_report(os.path.join(folder, "report.json"))
             groups, parts, everything = read_instances(os.path.join(folder, "power", "instances.tsv"), fixed)
-            reconcile(everything, figures)
+            fault = reconcile(groups, everything, figures, blocks)
         except (OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
             print(f"fail power-groups {level}: {error}")
             failed = True
             continue
 
         lines = table(level, groups, parts, everything, figures["workload_ns"])
+        if fault:
+            lines.append(f"fail power-groups {level}: {fault}")
+            failed = True
         print("\n".join(lines) + "\n")
         if args.out:
             os.makedirs(args.out, exist_ok=True)
