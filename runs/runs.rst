@@ -58,6 +58,9 @@ Run 007 measured the static IR drop of the top with its bump feed and set
 the top's power grid, and run 008 brought up the flow gate. Their records
 carry no layout figures of their own.
 
+Run 023 split the workload power of all four levels into groups on release
+1.0's layouts, and has no layout figures either.
+
 ``runs/signoff/`` holds a short excerpt of each level's release run on the
 release build of runs records 020 and 021 (verdict, checks and main
 figures), written by ``runs/excerpt.py`` from the run's report.
