@@ -58,3 +58,70 @@ puts "figure final utilization [format %.1f [expr {100.0 * $cells / ($core_area 
 drt::check_drc -output_file $stage_dir/final.drc.rpt
 set violations [llength [regexp -all -inline {violation type} [read [open $stage_dir/final.drc.rpt]]]]
 puts "figure final drc $violations"
+
+# ----------------------------------------------------------------------------
+# Port paths
+# ----------------------------------------------------------------------------
+
+# Worst setup at SS and hold at FF from the input ports and to the output
+# ports, and the hold cells that repair put between a port and its
+# register: those named hold (the repair stages) or eco_hold (the last
+# repair), on the buffers and delay cells that the port reaches first.
+set report [open $stage_dir/final.ports.rpt w]
+foreach {check corner figure} {max slow port_setup_wns_ss min fast port_hold_wns_ff} {
+    set worst ""
+    foreach {side ports} [list -from [all_inputs -no_clocks] -to [all_outputs]] {
+        foreach path [find_timing_paths $side $ports -path_delay $check -corner $corner -group_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    if {$worst eq ""} {
+        error "no $check path at a port at $corner"
+    }
+    puts $report [format "%-18s %8.1f" $figure $worst]
+    puts "figure final $figure [format %.1f $worst]"
+}
+foreach {check corner name} {max slow setup min fast hold} {
+    report_checks -from [all_inputs -no_clocks] -path_delay $check -corner $corner -group_path_count 3 \
+        -format full_clock_expanded > $stage_dir/final.ports_$name.rpt
+    report_checks -to [all_outputs] -path_delay $check -corner $corner -group_path_count 3 \
+        -format full_clock_expanded >> $stage_dir/final.ports_$name.rpt
+}
+
+set repair_cells {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set todo [list $net]
+    while {[llength $todo] > 0} {
+        set todo [lassign $todo net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {($input && ![$iterm isInputSignal]) || (!$input && ![$iterm isOutputSignal])
+                || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            if {[regexp {^(hold|eco_hold)} [$inst getName]]} {
+                lappend repair_cells [list [$bterm getName] [$inst getName] [[$inst getMaster] getName]]
+            }
+            foreach pin [$inst getITerms] {
+                set next [$pin getNet]
+                if {$next ne "NULL" && [$next getSigType] eq "SIGNAL"
+                    && (($input && [$pin isOutputSignal]) || (!$input && [$pin isInputSignal]))} {
+                    lappend todo $next
+                }
+            }
+        }
+    }
+}
+foreach item [lsort -dictionary -index 0 $repair_cells] {
+    puts $report [format "repair_hold %-20s %-20s %s" {*}$item]
+}
+close $report
+puts "figure final port_repair_hold_cells [llength $repair_cells]"
