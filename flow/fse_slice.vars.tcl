@@ -133,6 +133,50 @@ set place_max_fanout 48
 set place_density    0.68
 
 # ----------------------------------------------------------------------------
+# Port stage
+# ----------------------------------------------------------------------------
+
+# Every port of the slice is registered on both sides of its link
+# (specification, section 8), reset included, except scan: scan_en is
+# static and the scan inputs enter their chains' first flops, which stay
+# in their chains. The registered inputs' and outputs' flops stand at
+# their pins, and the scan inputs and scan_en get a buffer there. The
+# hold of a scan input's path is left to repair, since a far flop's wire
+# behind two hold cells missed setup in function mode by 35 ps.
+set port_stage_inputs   {rst_n rin_valid rin_data* swp_valid swp_addr* swp_now* swp_flush
+                         ctl_valid ctl_addr* ctl_data* drn_credit}
+set port_stage_outputs  {rin_credit swp_credit drn_valid drn_data* drn_last}
+set port_stage_buffered {scan_en scan_in*}
+set port_stage_buffer   BUFx4_ASAP7_75t_L
+
+# Hold at FF from an input pin costs a tenth of the registers' mean clock
+# arrival in derates, 20 ps on the global route's estimate of 196 ps, 8 ps
+# of uncertainty and the flop's 6 ps hold time, and repair pads any end
+# under its 10 ps margin: 44 ps, and as much again as the port flop's
+# clock comes after the reference register's. Setup at SS leaves 226 ps
+# from pin to flop: 740.7 ps less the 444.4 ps outside, 22 ps of
+# uncertainty, the flop's 17 ps setup time, 26 ps of derates on the
+# 262 ps mean and the 5 ps setup margin, less as much as the port flop's
+# clock comes before the reference. Two HB4 gave 68 ps at FF, and the
+# middle mouth's flops came up to 17 ps late at FF, so repair padded eight
+# of their paths on the global route (runs record 022). An HB1 behind
+# them brings the cells to about 81 ps at FF and 196 ps at SS, room for
+# 37 ps of lateness at FF and 30 ps of earliness at SS.
+set port_stage_hold_cells {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
+
+# Hold at FF to an output pin costs the same derates and uncertainty, less
+# about 6 ps of common clock path, and the 10 ps margin: 32 ps on the
+# global route. The fastest flop, inverter and buffer that synthesis chose
+# for an output gave 40 ps after a clock that came 14 ps before the
+# reference, 6 ps short. An HB1 ahead of the inverter adds about 14 ps at
+# FF. An HB2 left 36 ps of hold on every output but only 23 ps of setup
+# where the flop also drives its scan neighbour's long wire.
+set port_stage_output_cells {HB1xp67_ASAP7_75t_L}
+
+# A port's cells take free sites at most this far from its pin.
+set port_stage_reach    15.0
+
+# ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------
 
