@@ -165,13 +165,15 @@ set port_stage_buffer   BUFx4_ASAP7_75t_L
 set port_stage_hold_cells {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
 
 # Hold at FF to an output pin costs the same derates and uncertainty, less
-# about 6 ps of common clock path, and the 10 ps margin: 32 ps on the
-# global route. The fastest flop, inverter and buffer that synthesis chose
-# for an output gave 40 ps after a clock that came 14 ps before the
-# reference, 6 ps short. An HB1 ahead of the inverter adds about 14 ps at
-# FF. An HB2 left 36 ps of hold on every output but only 23 ps of setup
-# where the flop also drives its scan neighbour's long wire.
-set port_stage_output_cells {HB1xp67_ASAP7_75t_L}
+# about 7 ps of common clock path, and the 10 ps margin: 31 ps on the
+# global route. Each stage chooses the reference register before it
+# estimates any wire, and on the global route that register came up to
+# 24 ps after the output flops at FF, so 55 ps in all. A flop and inverter
+# at the pin give 39 to 49 ps after the clock, the less once repair has
+# sized the flop up. An HB2 ahead of the inverter adds about 20 ps at FF
+# and 45 ps at SS. With an HB1, repair padded 48 of the burst slice's
+# outputs on the global route (runs record 022).
+set port_stage_output_cells {HB2xp67_ASAP7_75t_L}
 
 # A port's cells take free sites at most this far from its pin.
 set port_stage_reach    15.0

@@ -124,6 +124,20 @@ if {[info exists port_stage_hold_cells]} {
             lappend holds [insert_buffer -buffer_cell $hold -load_pins $input \
                                -buffer_name port_stage_hold -net_name port_stage_hold]
         }
+
+        # The flop's other loads, such as its chain neighbour's scan input,
+        # may lie far from the pin, and hang behind a buffer of their own.
+        set kept [get_full_name [get_pins [[lindex $holds 0] getName]/A]]
+        set others {}
+        foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+            if {[get_full_name $pin] ne $kept} {
+                lappend others $pin
+            }
+        }
+        if {[llength $others] > 0} {
+            lappend holds [insert_buffer -buffer_cell $port_stage_buffer -load_pins $others \
+                               -buffer_name port_stage_buffer -net_name port_stage_buffer]
+        }
         set flop [$block findInst [get_full_name $cell]]
         lappend port_groups [list $name [concat [list $flop] $holds $cells]]
     }
