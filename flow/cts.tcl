@@ -345,6 +345,30 @@ if {[llength $port_clock_pins] > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock pin buffer
+# ----------------------------------------------------------------------------
+
+# The builder puts its root buffer at the middle of the tree's first
+# level, which one slice run found 70 um from the clk pin, so that the pin
+# presented 12.3 fF to the top's trunk. A buffer of the root's kind stands
+# beside the pin and drives that wire, and every register's clock gains
+# the same delay. The top's clk pin feeds its trunk and delay buffers and
+# keeps its own arrangement.
+if {![info exists block_master]} {
+    set clock_port [$block findBTerm clk]
+    set loads [lmap iterm [[$clock_port getNet] getITerms] {
+        get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]
+    set root [[[lindex [[$clock_port getNet] getITerms] 0] getInst] getMaster]
+    set box [[lindex [$clock_port getBPins] 0] getBBox]
+    insert_buffer -buffer_cell [$root getName] -load_pins $loads \
+        -location [list [dbu_to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [dbu_to_um [$box yMax]]] \
+        -buffer_name clk_pin_buffer -net_name clk_pin_buffer
+    set_dont_touch [get_cells clk_pin_buffer*]
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Legalize and report
 # ----------------------------------------------------------------------------
 
