@@ -12,8 +12,9 @@ Tondela-FSE plan review
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second reading of the plan against the
 requirements added cases S1 to S3. A review of what landed after the first
-full pass added C1 to C7, and a review of the burst revision's
-specification against the requirements alone added B1 to B5. Each finding
+full pass added C1 to C7, a review of the burst revision's specification
+against the requirements alone added B1 to B5, and the review of release
+1.0 added P1. Each finding
 that held is listed in the next table with its failing case, its severity,
 the fix now in the specification or the flow and the test or run that
 covers it.
@@ -277,3 +278,19 @@ covers it.
        the measured one: 180,301 placed and 243,241 routed standard cells
        for the block (specification, section 1).
      - make size
+   * - P1
+     - The slice's first cells stood far from its input pins, so its SS
+       view gave 50 input pins more than 5 fF (24.6 fF on ``swp_now[9]``)
+       and the burst slice's 48. The burst top needed 13 slew buffers on
+       slice pins. Repair had padded the registered inputs with 412 hold
+       cells, and the ``rin_data`` ends behind four of them kept 5.7 ps of
+       setup at SS.
+     - serious
+     - The slice's port stage: each registered input's first flop stands at
+       its pin behind two HB4 and an HB1 chosen for the port's window, each
+       registered output's flop at its pin with an HB2 ahead of its
+       inverter, and the scan inputs and ``scan_en`` meet a buffer there.
+       The cells are kept from repair (specification, section 9.1; runs
+       record 022).
+     - the final stage's port path report; sign-off electrical, slack and
+       clocks

@@ -502,6 +502,14 @@ and sweeps in the west mouth, clock, reset, register writes and scan in the
 middle one, and the drain in the east one, since records arrive from the
 west end of the spine and vectors leave for its east end.
 
+The first flop after each registered slice input, and the last before each
+registered output, stands in the rows at its pin, so that a pin presents
+one cell's input to the top's link. Each input passes two HB4 and an HB1
+hold cell on its way to the flop, chosen for the window between hold at FF
+and setup at SS, and each output passes an HB2 ahead of its inverter. The
+scan inputs and ``scan_en``, which have no flop of their own, meet a buffer
+at the pin (runs record 022).
+
 9.2 Top
 -------
 
@@ -544,8 +552,9 @@ Static IR drop is limited to 3% a rail, shared as 0.8% inside a slice and
 11. Clock structure
 ===================
 
-Each slice builds its own tree of SLVT buffers behind its ``clk`` pin. The
-tree's wires are estimated on M5, and the SRAM clocks, each behind its ICG,
+Each slice builds its own tree of SLVT buffers behind its ``clk`` pin,
+whose root is driven by a buffer of its kind beside the pin (runs record
+022). The tree's wires are estimated on M5, and the SRAM clocks, each behind its ICG,
 are taken up their branches by whole buffer stages so that they lead the
 bank registers by about 50 ps at SS. Hold at the SRAM inputs is checked at
 FF and padded where the lead is short. The slice's mean register clock

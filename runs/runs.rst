@@ -52,6 +52,14 @@ Run   Level      Stage reached   WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um
 021   burst      final           +3.3    0       +5.3     0         0    10,127 top   309c49a
 021   fse_top    sign-off        +11.8   0       +5.7     0         0    10,079       65a783a
 021   burst      sign-off        +13.2   0       +5.7     0         0    10,128 top   55c51af
+022a  fse_slice  clock tree      -102.0  -1,801  -23.5    n/a       n/a  6,193        uncommitted tree
+022b  fse_slice  final           +23.4   0       +5.8     0         0    6,793        uncommitted tree
+022c  fse_slice  final           +17.0   0       +6.5     0         0    6,713        c27e9bb
+022c  burst      final           +18.7   0       +4.7     0         0    7,169 slice  c27e9bb
+022d  fse_slice  final           +20.8   0       +8.9     0         0    6,844        1d2f634
+022d  burst      final           +19.4   0       +9.4     0         0    7,266 slice  1d2f634
+022   fse_slice  final           +18.7   0       +8.2     0         0    6,841        fecb89d
+022   burst      final           +17.4   0       +7.8     0         0    7,204 slice  fecb89d
 ====  =========  ==============  ======  ======  =======  ========  ===  ===========  ================
 
 Run 007 measured the static IR drop of the top with its bump feed and set
