@@ -348,12 +348,11 @@ if {[llength $port_clock_pins] > 0} {
 # Clock pin buffer
 # ----------------------------------------------------------------------------
 
-# The builder puts its root buffer at the middle of the tree's first
-# level, which one slice run found 70 um from the clk pin, so that the pin
-# presented 12.3 fF to the top's trunk. A buffer of the root's kind stands
-# beside the pin and drives that wire, and every register's clock gains
-# the same delay. The top's clk pin feeds its trunk and delay buffers and
-# keeps its own arrangement.
+# The builder placed its root buffer 70 um from the clk pin in one slice
+# run, so that the pin presented 12.3 fF to the top's trunk. A buffer of
+# the root's kind stands beside the pin and drives that wire, and every
+# register's clock gains the same delay. The top's clk pin feeds its trunk
+# and delay buffers and keeps its own arrangement.
 if {![info exists block_master]} {
     set clock_port [$block findBTerm clk]
     set loads [lmap iterm [[$clock_port getNet] getITerms] {

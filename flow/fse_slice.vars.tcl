@@ -158,8 +158,9 @@ set port_stage_buffer   BUFx4_ASAP7_75t_L
 # uncertainty, the flop's 17 ps setup time, 26 ps of derates on the
 # 262 ps mean and the 5 ps setup margin, less as much as the port flop's
 # clock comes before the reference. Two HB4 gave 68 ps at FF, and the
-# middle mouth's flops came up to 17 ps late at FF, so repair padded eight
-# of their paths on the global route (runs record 022). An HB1 behind
+# flops of the middle and east mouths came up to 17 ps late at FF, so
+# repair padded eight of their paths on the global route (runs record
+# 022). An HB1 behind
 # them brings the cells to about 81 ps at FF and 196 ps at SS, room for
 # 37 ps of lateness at FF and 30 ps of earliness at SS.
 set port_stage_hold_cells {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
@@ -169,7 +170,7 @@ set port_stage_hold_cells {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB1xp67_ASAP7
 # global route. Each stage chooses the reference register before it
 # estimates any wire, and on the global route that register came up to
 # 24 ps after the output flops at FF, so 55 ps in all. A flop and inverter
-# at the pin give 39 to 49 ps after the clock, the less once repair has
+# at the pin give 39 to 50 ps after the clock, the less once repair has
 # sized the flop up. An HB2 ahead of the inverter adds about 20 ps at FF
 # and 45 ps at SS. With an HB1, repair padded 48 of the burst slice's
 # outputs on the global route (runs record 022).
