@@ -116,7 +116,11 @@ The middle of the farthest port's cells stands 10.0 um from its pin. The
 views' register means are 228.4 ps at SS, 176.6 ps at TT and 148.9 ps at
 FF, against 237.7, 183.8 and 154.4 ps in run 016. The bank loop's reserve is 93.1 ps at its
 worst (``make reserve``), the floorplan check passes at 59.1% on the final
-DEF, and scan shift passes through all 8 chains of the placed netlist.
+DEF, scan shift passes through all 8 chains of the placed netlist, and the
+synthesized and final netlists are proven equivalent to the RTL (``make
+equiv``, exit 0). Commit 317a57e, which changed only comments, ran the
+placement and tree stages of both levels again and gave the same final
+DEFs byte for byte.
 
 The burst slice, built from the same scripts, compares with the release
 build's burst slice as the next table shows.
@@ -153,20 +157,24 @@ signoff/fse_slice.toml -j 3 --only slack,electrical,clocks,constrained,exception
     PASS  constrained  19 of 19 items passed, 707 s
     SIGNOFF PARTIAL fse_slice (not signed off): 5 passed; not run: ...
 
-The next table sets their figures beside the release run's.
+The same five checks passed on the burst slice (``--out
+build/so_ports_burst``). The next table sets the figures of both runs
+beside the release runs'.
 
-===========================  ===============  ===============
-Figure                       Release run      Run 022
-===========================  ===============  ===============
-Setup at SS                  +7.8 ps          +23.2 ps
-Hold at FF                   +7.3 ps          +8.0 ps
-Port skew at SS              not recorded     12.7 ps
-Clock slew at TT             not recorded     28.2 ps
-Clock latency at SS          not recorded     235.6 ps
-===========================  ===============  ===============
+=====================  ============  ============  ============  ============
+Figure                 Base,         Base,         Burst,        Burst,
+                       release       run 022       release       run 022
+=====================  ============  ============  ============  ============
+Setup at SS            +7.8 ps       +23.2 ps      +36.4 ps      +25.7 ps
+Hold at FF             +7.3 ps       +8.0 ps       +7.4 ps       +7.3 ps
+Port skew              not recorded  12.7 ps       not recorded  13.9 ps
+Clock slew at TT       not recorded  28.2 ps       not recorded  32.9 ps
+Clock latency at SS    not recorded  235.6 ps      not recorded  287.5 ps
+=====================  ============  ============  ============  ============
 
-The worst setup end at sign-off is a port path, ``swp_now[15]`` to its
-flop, and the worst hold end a scan hop from ``ctl_data_q[19]``. A run of
+The worst setup end of each revision at sign-off is a port path
+(``swp_now[15]`` in the base, ``ctl_addr[3]`` in the burst slice), and
+the worst hold end of the base a scan hop from ``ctl_data_q[19]``. A run of
 the same checks on run 022c was stopped after electrical (13 of 13) and
 slack (36 of 36) had passed.
 
@@ -177,9 +185,10 @@ slack (36 of 36) had passed.
   mean moved by 9.3 ps at SS and its pins present far less load, so the
   top's tree balance, its slew buffers on slice pins and the flat timing
   must be judged anew.
-- The own checks other than the reserve, the floorplan check and scan
-  shift were not run: equivalence, four-state, clocks and the size count.
-  Neither was the burst slice's sign-off.
+- Of the own checks, only the reserve, the floorplan check, scan shift
+  and equivalence ran, on the base slice. The four-state and saturation
+  runs, the clock report, the size count and the burst slice's own checks
+  were not run, nor any sign-off check beyond the five above.
 - Each flow stage chooses the reference register when it reads the
   constraints, before it estimates any wire. On the burst slice's global
   route that register came 18 ps after the registers' mean at FF, which
