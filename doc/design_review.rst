@@ -310,3 +310,19 @@ covers it.
        builds every level from a clean checkout, after the record is
        renewed in the working build.
      - the release run of release 1.1
+   * - D2
+     - The slice's first cells stood far from its input pins, so its SS
+       view gave 50 input pins more than 5 fF (24.6 fF on ``swp_now[9]``)
+       and the burst slice's 48. The burst top needed 13 slew buffers on
+       slice pins. Repair had padded the registered inputs with 412 hold
+       cells, and the ``rin_data`` ends behind four of them kept 5.7 ps of
+       setup at SS.
+     - serious
+     - The slice's port stage: each registered input's first flop stands at
+       its pin behind two HB4 and an HB1 chosen for the port's window, each
+       registered output's flop at its pin with an HB2 ahead of its
+       inverter, and the scan inputs and ``scan_en`` meet a buffer there.
+       The cells are kept from repair (specification, section 9.1; runs
+       record 024).
+     - the final stage's port path report; sign-off electrical, slack and
+       clocks

@@ -56,6 +56,14 @@ Run   Level      Stage reached   WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um
 022b  fse_top    final           +13.9   0       +6.9     0         0    9,201        dc397dc
 022c  burst      final           +31.8   0       +10.2    0         0    6,870 slice  dc397dc
 022d  burst      final           +7.8    0       +6.0     0         0    9,248 top    dc397dc
+024a  fse_slice  clock tree      -102.0  -1,801  -23.5    n/a       n/a  6,193        uncommitted tree
+024b  fse_slice  final           +23.4   0       +5.8     0         0    6,793        uncommitted tree
+024c  fse_slice  final           +17.0   0       +6.5     0         0    6,713        c27e9bb
+024c  burst      final           +18.7   0       +4.7     0         0    7,169 slice  c27e9bb
+024d  fse_slice  final           +20.8   0       +8.9     0         0    6,844        1d2f634
+024d  burst      final           +19.4   0       +9.4     0         0    7,266 slice  1d2f634
+024   fse_slice  final           +18.7   0       +8.2     0         0    6,841        fecb89d
+024   burst      final           +17.4   0       +7.8     0         0    7,204 slice  fecb89d
 ====  =========  ==============  ======  ======  =======  ========  ===  ===========  ================
 
 Run 007 measured the static IR drop of the top with its bump feed and set
