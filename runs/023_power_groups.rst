@@ -161,8 +161,7 @@ load a slice draws about 20 mW more than the whole-run mean that the
 sign-off power and IR checks now use.
 
 The fix is a configuration of the workload and needs no RTL change. It
-was not made here, since it changes the testbench and the sign-off
-configurations:
+was made after these runs, and release 1.1's power figures use it:
 
 - The slice bench prints ``FIGURE workload_from_ns`` and ``FIGURE
   workload_to_ns`` around the traffic loop of ``run_workload``, as the top
@@ -172,8 +171,8 @@ configurations:
   [power]. The tops' configurations can add the same two lines, since the
   top bench prints both figures but no configuration reads them.
 - The recorded power figures (``runs/signoff.csv``) and the IR checks,
-  which take the same power, are then run again. Revisions are best compared without the SRAMs'
-  fixed part.
+  which take the same power, are then run again. Revisions are best
+  compared without the SRAMs' fixed part.
 
 5. Tops
 =======
@@ -258,8 +257,9 @@ delays in front of the slice clock pins. The reason was not looked into.
   burst top in runs record 020 matches this case, since that level's slice
   run was then a ``--record`` run of some checks. This was not checked
   further.
-- The slices' power and IR checks take the whole-run mean, about 20 mW
-  below a slice's power at full load (section 4).
+- The slices' power and IR checks took the whole-run mean, about 20 mW
+  below a slice's power at full load (section 4). The window has since
+  been set at all four levels.
 - 84 of the 102.7 mW of a slice and 21 of the top's own 43.2 mW are the
   SRAMs' fixed power, which no activity changes. Power work on the logic
   should compare figures without it.

@@ -82,9 +82,13 @@ reason = "flops are swapped for scan flops and stitched into 8 chains after plac
 # Power
 # ----------------------------------------------------------------------------
 
-# The slice is fed over its M6 supply pins, as the top joins them
+# The slice is fed over its M6 supply pins, as the top joins them. Power is
+# read over the workload's full-load traffic, which the run marks with two
+# figures, so that runs of different length compare.
 [power]
 workload = "test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
 
 # ----------------------------------------------------------------------------
 # Goals

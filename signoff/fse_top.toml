@@ -106,5 +106,9 @@ reason = "record bits 4:0 are reserved and ignored by the block"
 
 # The chip's bumps feed the top at points on the M9 straps under each 16 um
 # pad, listed in fse_top.bumps.toml, which the IR analysis script writes.
+# Power is read over the workload's full-load traffic, which the run marks
+# with two figures, so that runs of different length compare.
 [power]
 workload = "test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"

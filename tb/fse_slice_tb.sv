@@ -517,6 +517,7 @@ module fse_slice_tb;
     // Records rotate over the banks; half the words go idle midway
     start      = cycle;
     sent_start = rin_sent;
+    $display("FIGURE workload_from_ns %0.1f", $realtime);
     for (int i = 0; i < 3000; i++) begin
       bank = i % 4;
       word = (i < 1500) ? $urandom_range(255) : $urandom_range(127);
@@ -529,6 +530,7 @@ module fse_slice_tb;
           @(negedge clk);
     end
     wait (rin_q.size() == 0);
+    $display("FIGURE workload_to_ns %0.1f", $realtime);
     rate = real'(rin_sent - sent_start) / real'(cycle - start);
     $display("FIGURE slice_records_per_cycle %0.4f", rate);
 
