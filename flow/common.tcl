@@ -163,6 +163,45 @@ proc port_bit_net {port bit} {
     return $bterm
 }
 
+# Buffers and delay cells left without a load after an edit, removed
+# until none is left. Spare cells and cells kept from repair stay.
+proc remove_unloaded_buffers {} {
+    set removed 0
+    while 1 {
+        set dead {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]
+                || [$inst isDoNotTouch]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL" || [llength [$output getBTerms]] > 0} {
+                continue
+            }
+            set loads 0
+            foreach iterm [$output getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads == 0} {
+                lappend dead $inst
+            }
+        }
+        if {[llength $dead] == 0} {
+            return $removed
+        }
+        foreach inst $dead {
+            set output [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+            if {[llength [$output getITerms]] == 0} {
+                odb::dbNet_destroy $output
+            }
+            incr removed
+        }
+    }
+}
+
 proc compare_x {a b} {
     return [expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}]
 }

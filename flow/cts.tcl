@@ -164,6 +164,9 @@ foreach item $sram_gates {
         $clock_in connect $best
     }
 }
+
+# Tree buffers that fed only a moved gate now drive nothing.
+puts "figure cts clock_buffers_removed [remove_unloaded_buffers]"
 estimate_parasitics -placement
 
 set report [open $stage_dir/sram_clock.rpt w]

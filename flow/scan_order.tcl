@@ -328,39 +328,7 @@ foreach {clock count} $scan_clocks {
 close $order_file
 
 # Repair's buffers on the old hops now drive nothing.
-set removed 0
-while 1 {
-    set dead {}
-    foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]
-            || [$inst isDoNotTouch]} {
-            continue
-        }
-        set output [clock_cell_output $inst]
-        if {$output ne "NULL" && [$output getSigType] eq "SIGNAL" && [llength [$output getBTerms]] == 0} {
-            set loads 0
-            foreach iterm [$output getITerms] {
-                if {[$iterm isInputSignal]} {
-                    incr loads
-                }
-            }
-            if {$loads == 0} {
-                lappend dead $inst
-            }
-        }
-    }
-    if {[llength $dead] == 0} {
-        break
-    }
-    foreach inst $dead {
-        set output [clock_cell_output $inst]
-        odb::dbInst_destroy $inst
-        if {[llength [$output getITerms]] == 0} {
-            odb::dbNet_destroy $output
-        }
-        incr removed
-    }
-}
+set removed [remove_unloaded_buffers]
 
 lassign [hop_histogram $before_hops] same_before sibling_before near_before far_before
 lassign [hop_histogram $after_hops] same_after sibling_after near_after far_after
