@@ -143,7 +143,11 @@ scan_swap_INPUTS    := $(OUT)/pdn/pdn.odb $(FLOW_DIR)/scan_swap.tcl $(LAYOUT_COM
 global_place_INPUTS := $(OUT)/scan_swap/scan_swap.odb $(FLOW_DIR)/global_place.tcl $(LAYOUT_COMMON)
 scan_stitch_INPUTS  := $(OUT)/global_place/global_place.odb $(FLOW_DIR)/scan_stitch.tcl \
                        $(LAYOUT_COMMON)
-place_INPUTS        := $(OUT)/scan_stitch/scan_stitch.odb $(FLOW_DIR)/place.tcl $(LAYOUT_COMMON)
+# A revision placed anew takes its base's spare islands (SPARES_FROM).
+SPARES_FROM ?=
+export SPARES_FROM
+place_INPUTS        := $(OUT)/scan_stitch/scan_stitch.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/spares.tcl \
+                       $(LAYOUT_COMMON) $(SPARES_FROM)
 
 # From the clock tree on, each stage reads the database of the one before.
 LATE_STAGES   := cts setup hold groute droute antenna fill eco final
@@ -164,7 +168,7 @@ pdn_SECTIONS          := Kit Power
 scan_swap_SECTIONS    := Kit Scan
 global_place_SECTIONS := Kit Placement
 scan_stitch_SECTIONS  := Kit Scan
-place_SECTIONS        := Kit Placement
+place_SECTIONS        := Kit Placement Spares
 cts_SECTIONS          := Kit Clock_tree
 setup_SECTIONS        := Kit Repair
 hold_SECTIONS         := Kit Clock_tree Repair

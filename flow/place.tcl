@@ -57,6 +57,9 @@ if {[info exists port_flops]} {
     puts "figure place port_flops_at_pins $placed"
 }
 
+# Spare cell islands
+source $::env(FLOW_DIR)/spares.tcl
+
 # The new scan ports' buffers and the scan_en tree are sized and buffered
 # here with every other net over its slew, load or fanout limit.
 set_max_fanout $place_max_fanout [current_design]
@@ -66,6 +69,7 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+report_spares place
 
 estimate_parasitics -placement
 report_stage_timing place
