@@ -21,6 +21,26 @@ set neighbour_pattern [expr {[info exists ::env(ECO_NEIGHBOURS)] ? $::env(ECO_NE
 # Helpers
 # ----------------------------------------------------------------------------
 
+# The base's spare cells, which the revision must keep as they are: they
+# drive nothing, so the sweep of dead gates below must pass them by.
+proc spare_state {} {
+    set state {}
+    foreach inst [$::block getInsts] {
+        if {![string match spare_* [$inst getName]]} {
+            continue
+        }
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+                lappend nets [expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}]
+            }
+        }
+        lappend state [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
+                           [$inst getOrient] [$inst getPlacementStatus] [$inst isDoNotTouch] $nets]
+    }
+    return [lsort -index 0 $state]
+}
+
 proc find_inst {name} {
     set inst [$::block findInst $name]
     if {$inst eq "NULL"} {
@@ -192,6 +212,8 @@ proc connect_pin {inst pin spec} {
     $iterm connect $net
     lappend ::touched_nets [$net getName]
 }
+
+set base_spares [spare_state]
 
 set touched_nets {}
 set old_nets     {}
@@ -622,6 +644,12 @@ puts "figure function_eco violations $violations"
 filler_placement $fill_cells
 global_connect
 check_placement
+
+set spares [spare_state]
+puts "figure function_eco spare_cells [llength $spares]"
+if {$spares ne $base_spares} {
+    error "the ECO changed the base's spare cells ([llength $base_spares] before, [llength $spares] after)"
+}
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 report_stage_timing function_eco
