@@ -635,8 +635,8 @@ include eco/burst/burst.mk
 
 # Each step appends a pass or fail line to the results file and the run
 # goes on, so one landing shows every miss; ci-summary fails on any. The
-# floorplan check reads the final database, since the partition's
-# utilization target holds on the routed base.
+# floorplan check reads the final database, where it holds the outline
+# frozen at base freeze and reports the routed utilization.
 CI_OUT     := $(BUILD)/ci
 CI_RESULTS := $(CI_OUT)/results.txt
 CI_JOBS    ?= 4

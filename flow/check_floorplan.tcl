@@ -57,6 +57,21 @@ proc box_um {box} {
 # Outline
 # ----------------------------------------------------------------------------
 
+# Die and core (the rows' extent) must equal the outline frozen at base
+# freeze, to the database unit.
+proc same_box {box frozen} {
+    foreach value [box_um $box] limit $frozen {
+        if {[um $value] != [um $limit]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+foreach {name box frozen} [list die_outline $die $check_die core_outline [$block getCoreArea] $check_core] {
+    result $name [format "%.3f %.3f %.3f %.3f um" {*}[box_um $box]] "frozen $frozen" [same_box $box $frozen]
+}
+
 set ratio [expr {$die_width / $die_height}]
 result outline_ratio [format "%.4f (%.3f x %.3f um)" $ratio $die_width $die_height] \
     "$check_ratio +-1%" [expr {abs($ratio / $check_ratio - 1.0) <= 0.01}]
@@ -207,14 +222,21 @@ if {[info exists block_master]} {
         set free_area [expr {$free_area - [dbu_to_um [[$inst getBBox] dx]] * [dbu_to_um [[$inst getBBox] dy]]}]
     }
 }
-set utilization [expr {100.0 * $cell_area / $free_area}]
-if {[llength $check_utilization] == 2} {
-    lassign $check_utilization target tolerance
-    result utilization [format "%.1f%% (%.0f of %.0f um2)" $utilization $cell_area $free_area] \
-        "$target +-$tolerance%" [expr {abs($utilization - $target) <= $tolerance}]
-} else {
-    puts [format "figure  utilization  %.1f%% (%.0f of %.0f um2)" $utilization $cell_area $free_area]
+# The outline is frozen, so utilization is reported and not judged: the
+# spare cells raise it, and fewer hold cells lower it.
+set spare_area 0.0
+set spare_cells 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        set box [$inst getBBox]
+        set spare_area [expr {$spare_area + [dbu_to_um [$box dx]] * [dbu_to_um [$box dy]]}]
+        incr spare_cells
+    }
 }
+set utilization [expr {100.0 * $cell_area / $free_area}]
+puts [format "figure  utilization  %.1f%% (%.0f of %.0f um2)" $utilization $cell_area $free_area]
+puts [format "figure  spare_cells  %d, %.1f um2, %.2f%% of the free area" $spare_cells $spare_area \
+          [expr {100.0 * $spare_area / $free_area}]]
 
 # The strips are the gaps between the SRAM pairs of each row, the band
 # the full width between the rows.
@@ -350,19 +372,24 @@ foreach item [lrange [lsort -unique $high] 0 9] {
 # Scan
 # ----------------------------------------------------------------------------
 
+# Spare flops stay off the chains.
 set plain {}
 set reset_sync 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[is_plain_flop $inst]} {
         if {[regexp $reset_sync_regexp [$inst getName]] && [string match DFFASRHQN* [[$inst getMaster] getName]]} {
             incr reset_sync
+        } elseif {[string match spare_* [$inst getName]]} {
+            incr spare_flops
         } else {
             lappend plain "[$inst getName] ([[$inst getMaster] getName])"
         }
     }
 }
 set scan_flops [insts_of_master SDFH*]
-result scan_flops "[llength $scan_flops] scan, $reset_sync reset synchronizer, [llength $plain] other" \
+result scan_flops "[llength $scan_flops] scan, $reset_sync reset synchronizer, $spare_flops spare,\
+    [llength $plain] other" \
     "no other flop" [expr {[llength $plain] == 0}]
 foreach item [lrange $plain 0 9] {
     puts "      plain: $item"

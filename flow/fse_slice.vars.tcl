@@ -163,12 +163,12 @@ set spare_own_region ports
 # Floorplan check
 # ----------------------------------------------------------------------------
 
+# Die and core in um, as frozen at base freeze
+set check_die              {0.000 0.000 153.900 184.680}
+set check_core             {0.000 0.000 153.900 184.680}
 set check_ratio            [expr {1.0 / 1.2}]
 set check_sram_count       12
 set check_min_strip        10.0
-# The outline is sized for 59% on the routed base; half a point either
-# way is about 58 um2 of cells.
-set check_utilization      {59.0 0.5}
 set check_region_max       75.0
 set check_top_layer        M6
 set check_top_supply_layer M6

@@ -326,12 +326,13 @@ set spare_own_region spine
 # Floorplan check
 # ----------------------------------------------------------------------------
 
+# Die and core in um, as frozen at base freeze. The rows, which make the
+# core, end 1.08 um below the slices.
+set check_die              {0.000 0.000 651.564 324.810}
+set check_core             {0.000 0.000 651.564 139.050}
 set check_ratio            2.0
 set check_sram_count       3
 set check_min_strip        10.0
-# The spine is sized by the outline, not by its logic: utilization is
-# reported without a limit.
-set check_utilization      {}
 set check_region_max       100.0
 set check_max_channel      12.0
 set check_top_layer        M7
