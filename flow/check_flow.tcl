@@ -24,7 +24,7 @@ set failed     0
 
 # A miss passes only under a row of the pending list whose key is
 # flow.LEVEL.CHECK, without a colon.
-set checks {reached unmatched unconstrained macros supply unrouted drc setup hold}
+set checks {reached unmatched misses unconstrained macros supply unrouted drc setup hold}
 set rows {}
 set pending_file $::env(GATE_PENDING)
 if {![file readable $pending_file]} {
@@ -162,6 +162,27 @@ foreach line [lrange [dict keys $unmatched] 0 9] {
 verdict unmatched [expr {[dict size $unmatched] > 0}] "[dict size $unmatched] unmatched constraint warnings"
 
 # ----------------------------------------------------------------------------
+# Misses of the stages
+# ----------------------------------------------------------------------------
+
+# A stage flags a target that it did not meet with a line that starts
+# with 'miss' in its log, such as a spare cell farther than its limit from
+# an island. Each such line of the stages reached is a miss of the gate.
+set stage_misses {}
+foreach stage [lrange $stages 0 $reached_index] {
+    foreach log [lsort [glob -nocomplain $out_dir/$stage/*.log]] {
+        foreach line [regexp -all -inline -line {^miss .*$} [read_file $log]] {
+            lappend stage_misses "$stage: $line"
+        }
+    }
+}
+puts "figure gate stage_misses [llength $stage_misses]"
+foreach line [lrange $stage_misses 0 9] {
+    puts "      $line"
+}
+verdict misses [expr {[llength $stage_misses] > 0}] "[llength $stage_misses] miss lines in the stage logs"
+
+# ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 
@@ -196,9 +217,28 @@ close $file
 # port whose net reaches no cell (the reserved record bits, whose flops
 # synthesis removes) is listed too. Such a port starts no path and ends
 # none: it is counted apart, and every other listed pin stays a miss.
+# A spare flop's clock pin is tied low, so it is listed as unclocked; it
+# is counted apart too, where a tie cell drives it.
+proc tied_spare_clock {name} {
+    if {![regexp {^(spare_\S+)/CLK$} $name -> inst_name]} {
+        return 0
+    }
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+        return 0
+    }
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] eq "CORE_TIELOW"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set unconstrained 0
 set unclocked 0
 set unloaded_inputs 0
+set spare_clocks 0
 set section ""
 foreach line [split $text \n] {
     if {[regexp {There (?:are|is) ([0-9]+) unconstrained endpoints?} $line -> count]} {
@@ -208,6 +248,10 @@ foreach line [split $text \n] {
         set unclocked $count
         set section registers
     } elseif {[regexp {^  (\S+)$} $line -> name]} {
+        if {$section eq "registers" && [tied_spare_clock $name]} {
+            incr spare_clocks
+            incr unclocked -1
+        }
         if {$section ne "endpoints"} {
             continue
         }
@@ -225,6 +269,7 @@ foreach line [split $text \n] {
     }
 }
 puts "figure gate unloaded_input_ports $unloaded_inputs"
+puts "figure gate spare_flop_clocks_tied $spare_clocks"
 puts "figure gate unconstrained_endpoints $unconstrained"
 puts "figure gate unclocked_register_pins $unclocked"
 verdict unconstrained [expr {$unconstrained + $unclocked > 0}] \
