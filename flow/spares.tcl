@@ -191,7 +191,7 @@ proc spare_logic {} {
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         set name [$inst getName]
-        if {[$master getType] ne "CORE" || [string match PHY_* $name] || [string match TAP_* $name]
+        if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [string match PHY_* $name] || [string match TAP_* $name]
             || [string match spare_* $name]} {
             continue
         }
