@@ -25,7 +25,7 @@ CLOCK_GATING ?= 1
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 .PHONY: FORCE flow synth floorplan pdn scan_swap global_place scan_stitch place check \
-        cts setup hold groute droute antenna fill eco final gds views handoff pictures \
+        cts setup hold groute droute antenna fill eco final gds views spares handoff pictures \
         gate ir bumps signoff model test clean
 
 # ----------------------------------------------------------------------------
@@ -259,11 +259,19 @@ $(OUT)/views/$(LEVEL)_$(view_name_$(corner)).spef: $(OUT)/final/final.odb ; \
 views: $(VIEWS) $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(LEVEL)_$(view_name_$(corner)).clock_mean \
                   $(OUT)/views/$(LEVEL)_$(view_name_$(corner)).spef)
 
+# The spare cells' list, for the metal-only changes that use them.
+$(OUT)/spares.tsv: $(OUT)/final/final.odb $(FLOW_DIR)/spares_list.py
+	python3 $(FLOW_DIR)/spares_list.py --def $(OUT)/final/final.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --out $@ > $(OUT)/final/spares.log 2>&1 || { tail -5 $(OUT)/final/spares.log; exit 1; }
+	grep '^figure' $(OUT)/final/spares.log
+
+spares: $(OUT)/spares.tsv
+
 # Each level hands off its views with its layout: GDS, final netlist and
-# DEF, a SPEF and a timing view a corner, the abstract and the constraints
-# of each mode. The views are defined above, since make expands a rule's
-# prerequisites where it reads them.
-handoff: $(GDS) $(OUT)/final.def $(OUT)/synth.v views
+# DEF, the spare cells' list, a SPEF and a timing view a corner, the
+# abstract and the constraints of each mode. The views are defined above,
+# since make expands a rule's prerequisites where it reads them.
+handoff: $(GDS) $(OUT)/final.def $(OUT)/synth.v $(OUT)/spares.tsv views
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -594,9 +602,9 @@ scan-shift:
 # ----------------------------------------------------------------------------
 
 # The patch applied to a copy of the sources. The slice is placed anew in
-# the base's floorplan with the base's pins. The top is the base's routed
-# top with the changed logic brought in by a functional ECO
-# (eco/burst/burst.mk).
+# the base's floorplan with the base's pins and spare islands. The top is
+# the base's routed top with the changed logic brought in by a functional
+# ECO (eco/burst/burst.mk).
 BURST_BUILD := $(BUILD)/burst
 BURST_SRC   := $(BURST_BUILD)/src
 BURST_ARGS  := BUILD=$(BURST_BUILD) RTL_DIR=$(BURST_SRC)/rtl TB_DIR=$(BURST_SRC)/tb \
@@ -608,8 +616,10 @@ burst-src:
 	eco/burst/apply.sh $(BURST_SRC)
 
 burst-slice:
-	$(MAKE) handoff LEVEL=fse_slice $(BURST_ARGS) PINS_DEF=$(BUILD)/fse_slice/final.def
-	$(MAKE) gate LEVEL=fse_slice $(BURST_ARGS) PINS_DEF=$(BUILD)/fse_slice/final.def
+	$(MAKE) handoff LEVEL=fse_slice $(BURST_ARGS) PINS_DEF=$(BUILD)/fse_slice/final.def \
+	  SPARES_FROM=$(BUILD)/fse_slice/spares.tsv
+	$(MAKE) gate LEVEL=fse_slice $(BURST_ARGS) PINS_DEF=$(BUILD)/fse_slice/final.def \
+	  SPARES_FROM=$(BUILD)/fse_slice/spares.tsv
 
 burst-top:
 	$(MAKE) eco-handoff LEVEL=fse_top $(BURST_ARGS) ECO_BASE=$(BUILD)/fse_top

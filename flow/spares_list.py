@@ -1,0 +1,155 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# spares_list.py  List of a level's spare cells from its DEF
+# ----------------------------------------------------------------------------
+"""Usage: spares_list.py --def DEF --lef LEF... --out TSV
+
+Writes each spare cell (instance spare_*) of the DEF with its island,
+master, placement origin in um and DEF orientation, and prints the count
+of islands and cells and the largest Manhattan distance from a standard
+cell's centre to the nearest island's centre."""
+
+import argparse
+import os
+import re
+import sys
+
+LEF_MACRO = re.compile(r"^MACRO\s+(\S+)")
+LEF_CLASS = re.compile(r"^\s*CLASS\s+([A-Z ]+?)\s*;")
+LEF_SIZE = re.compile(r"^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;")
+DEF_UNITS = re.compile(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;")
+DEF_COUNT = re.compile(r"^COMPONENTS\s+(\d+)\s*;")
+DEF_NAME = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
+CELLS = ("CORE", "CORE TIEHIGH", "CORE TIELOW")
+SKIPPED = ("CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL")
+DEF_PLACED = re.compile(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+
+
+def fail(message):
+    print(f"fail spares: {message}")
+    sys.exit(1)
+
+
+def read_masters(lefs):
+    masters = {}
+    for lef in lefs:
+        if not os.path.isfile(lef):
+            fail(f"no LEF {lef}")
+        macro = None
+        with open(lef) as handle:
+            for line in handle:
+                found = LEF_MACRO.match(line)
+                if found:
+                    macro = found.group(1)
+                    masters[macro] = {"class": None, "size": None}
+                    continue
+                if macro is None:
+                    continue
+                found = LEF_CLASS.match(line)
+                if found and masters[macro]["class"] is None:
+                    masters[macro]["class"] = found.group(1)
+                found = LEF_SIZE.match(line)
+                if found:
+                    masters[macro]["size"] = (float(found.group(1)), float(found.group(2)))
+    return masters
+
+
+# A component's statement runs over lines up to its semicolon.
+def read_components(path):
+    units = None
+    declared = None
+    components = []
+    statement = ""
+    with open(path) as handle:
+        for line in handle:
+            if units is None:
+                found = DEF_UNITS.match(line)
+                if found:
+                    units = int(found.group(1))
+                continue
+            if declared is None:
+                found = DEF_COUNT.match(line)
+                if found:
+                    declared = int(found.group(1))
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            statement += line
+            if ";" not in line:
+                continue
+            name = DEF_NAME.match(statement)
+            placed = DEF_PLACED.search(statement)
+            if not name:
+                fail(f"{path}: component not understood: {statement.strip()}")
+            components.append((name.group(1), name.group(2),
+                               placed and (int(placed.group(2)), int(placed.group(3)), placed.group(4))))
+            statement = ""
+    if units is None or declared is None:
+        fail(f"no UNITS or COMPONENTS section in {path}")
+    if declared != len(components):
+        fail(f"{path} declares {declared} components, {len(components)} read")
+    return units, components
+
+
+def island_of(name):
+    return "_".join(name.split("_")[:-2])
+
+
+def main():
+    parser = argparse.ArgumentParser(usage=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--out", required=True)
+    options = parser.parse_args()
+
+    masters = read_masters(options.lef)
+    units, components = read_components(options.def_path)
+
+    spares = []
+    points = []
+    boxes = {}
+    for name, master, place in components:
+        if master not in masters:
+            fail(f"master {master} of {name} is in no LEF")
+        kind = masters[master]["class"] or ""
+        if kind.startswith(("BLOCK", "ENDCAP")) or kind in SKIPPED or name.startswith(("PHY_", "TAP_")):
+            continue
+        if kind not in CELLS:
+            fail(f"master {master} of {name} has class {kind}")
+        if place is None:
+            fail(f"{name} is not placed")
+        x, y, orient = place
+        width, height = masters[master]["size"]
+        if orient in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        x1, y1 = x / units, y / units
+        x2, y2 = x1 + width, y1 + height
+        if name.startswith("spare_"):
+            spares.append((island_of(name), name, master, x1, y1, orient))
+            box = boxes.get(island_of(name), (x1, y1, x2, y2))
+            boxes[island_of(name)] = (min(box[0], x1), min(box[1], y1), max(box[2], x2), max(box[3], y2))
+        else:
+            points.append(((x1 + x2) / 2, (y1 + y2) / 2))
+    if not spares:
+        fail(f"no spare cells in {options.def_path}")
+
+    centres = [((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for box in boxes.values()]
+    worst = max(min(abs(px - cx) + abs(py - cy) for cx, cy in centres) for px, py in points)
+
+    with open(options.out, "w") as out:
+        out.write(f"# {os.path.basename(options.out)}  Spare cells, generated by flow/spares_list.py "
+                  f"from {options.def_path}\n")
+        out.write("# Placement origin in um and DEF orientation. Inputs are tied to the island's "
+                  "tie cell, outputs are open.\n")
+        out.write("island\tname\tmaster\tx_um\ty_um\torient\n")
+        digits = len(str(units)) - 1
+        for island, name, master, x, y, orient in sorted(spares):
+            out.write(f"{island}\t{name}\t{master}\t{x:.{digits}f}\t{y:.{digits}f}\t{orient}\n")
+
+    print(f"figure spares islands {len(boxes)}")
+    print(f"figure spares cells {len(spares)}")
+    print(f"figure spares distance {worst:.1f}")
+
+
+if __name__ == "__main__":
+    main()
