@@ -6,9 +6,10 @@
 
 Counts the instances of the synthesized netlist and of the placed and
 routed DEFs of the slice (--block) and the top, by the LEF class of their
-masters. Standard cells leave out fill and decaps (CORE SPACER) and taps
-(CORE WELLTAP, ENDCAP). SRAMs and slices are counted apart. The whole
-block is the slice times its copies in the top, plus the top."""
+masters. Standard cells leave out fill and decaps (CORE SPACER), taps
+(CORE WELLTAP, ENDCAP) and spare cells (instances spare_*). SRAMs and
+slices are counted apart. The whole block is the slice times its copies
+in the top, plus the top."""
 
 import argparse
 import os
@@ -20,7 +21,7 @@ STAGES = (
     ("place", "place/place.def"),
     ("final", "final/final.def"),
 )
-COLUMNS = ("std_cells", "fill", "taps", "srams", "slices")
+COLUMNS = ("std_cells", "spares", "fill", "taps", "srams", "slices")
 
 LEF_MACRO = re.compile(r"^MACRO\s+(\S+)")
 LEF_CLASS = re.compile(r"^\s*CLASS\s+([A-Z ]+?)\s*;")
@@ -64,7 +65,7 @@ def verilog_masters(path):
         for line in handle:
             found = VERILOG_INSTANCE.match(line)
             if found and found.group(1) not in VERILOG_KEYWORDS:
-                masters.append(found.group(1))
+                masters.append((found.group(2), found.group(1)))
     return masters
 
 
@@ -84,7 +85,7 @@ def def_masters(path):
                 break
             found = DEF_COMPONENT.match(line)
             if found:
-                masters.append(found.group(2))
+                masters.append((found.group(1), found.group(2)))
     if declared is None:
         fail(f"no COMPONENTS section in {path}")
     if declared != len(masters):
@@ -94,7 +95,7 @@ def def_masters(path):
 
 def classify(masters, classes, sram, block, where):
     counts = dict.fromkeys(COLUMNS, 0)
-    for master in masters:
+    for name, master in masters:
         kind = classes.get(master)
         if kind is None:
             fail(f"master {master} of {where} is in no LEF")
@@ -106,6 +107,8 @@ def classify(masters, classes, sram, block, where):
             counts["fill"] += 1
         elif kind in ("CORE WELLTAP", "ENDCAP") or kind.startswith("ENDCAP "):
             counts["taps"] += 1
+        elif (kind == "CORE" or kind.startswith("CORE TIE")) and name.startswith("spare_"):
+            counts["spares"] += 1
         elif kind == "CORE" or kind.startswith("CORE TIE"):
             counts["std_cells"] += 1
         else:
@@ -159,15 +162,15 @@ def main():
     os.makedirs(options.out, exist_ok=True)
     with open(os.path.join(options.out, "size.rpt"), "w") as report:
         report.write("Instances by LEF class of the master. Standard cells leave out fill,\n"
-                     "decaps and taps. The block row is the slice times the slices in the\n"
-                     "top, plus the top.\n\n")
+                     "decaps, taps and spare cells. The block row is the slice times the\n"
+                     "slices in the top, plus the top.\n\n")
         report.write(f"{'level':<10} {'stage':<6}" + "".join(f" {column:>10}" for column in COLUMNS) + "\n")
         for level in (block, top, "block"):
             for stage, _ in STAGES:
                 row = counts[level, stage]
                 report.write(f"{level:<10} {stage:<6}" + "".join(f" {row[column]:>10}" for column in COLUMNS) + "\n")
-                print(f"figure size {level} {stage} std_cells {row['std_cells']} srams {row['srams']}"
-                      f" fill {row['fill']} taps {row['taps']}")
+                print(f"figure size {level} {stage} std_cells {row['std_cells']} spares {row['spares']}"
+                      f" srams {row['srams']} fill {row['fill']} taps {row['taps']}")
 
 
 if __name__ == "__main__":
