@@ -300,11 +300,11 @@ set port_flop_offset 1.5
 # ----------------------------------------------------------------------------
 
 # Each island holds one tie cell, which ties every input low, and the
-# logic's most used LVT gates and a plain flop. Islands stand on a grid
+# logic's most used LVT gates and two plain flops. Islands stand on a grid
 # among the logic (flow/spares.tcl) and are placed until no cell is
 # farther than the aim from one at global placement, which leaves room
 # for legalization and repair within the distance limit.
-set spare_tie_cell   TIELOx1_ASAP7_75t_L
+set spare_tie_cell    TIELOx1_ASAP7_75t_L
 set spare_cells {
     INVx1_ASAP7_75t_L    2
     NAND2x1_ASAP7_75t_L  2
@@ -315,12 +315,17 @@ set spare_cells {
     BUFx2_ASAP7_75t_L    1
     DFFHQNx1_ASAP7_75t_L 2
 }
-set spare_pitch      36.0
-set spare_min_cells  20
-set spare_aim        32.0
-set spare_distance   40.0
-set spare_max_added  100
-set spare_own_region spine
+set spare_pitch       36.0
+set spare_min_cells   20
+set spare_aim         32.0
+set spare_distance    40.0
+set spare_max_added   100
+set spare_own_region  spine
+
+# Islands keep off the four rows along each die edge, where the pins'
+# first cells and their wires crowd. The burst slice's one router fault
+# lay beside an island in a mouth's edge row (runs record 022).
+set spare_edge_margin 1.08
 
 # ----------------------------------------------------------------------------
 # Floorplan check

@@ -7,8 +7,8 @@
 # ----------------------------------------------------------------------------
 
 # Free spans are looked up row by row. Macros, fixed cells, cells kept
-# from repair and the record inputs' flops at their pins are obstacles,
-# and so is every island placed so far.
+# from repair, the record inputs' flops at their pins and a margin along
+# the die's edges are obstacles, and so is every island placed so far.
 proc spare_rows {} {
     set block [ord::get_db_block]
     set rows {}
@@ -33,13 +33,25 @@ proc spare_rows {} {
             spare_take [[$block findInst [get_full_name $cell]] getBBox]
         }
     }
+
+    # The pins' first cells and wires crowd the rows along the die's edges.
+    set die [$block getDieArea]
+    set margin [um $::spare_edge_margin]
+    spare_take_area [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $margin}]
+    spare_take_area [$die xMin] [expr {[$die yMax] - $margin}] [$die xMax] [$die yMax]
+    spare_take_area [$die xMin] [$die yMin] [expr {[$die xMin] + $margin}] [$die yMax]
+    spare_take_area [expr {[$die xMax] - $margin}] [$die yMin] [$die xMax] [$die yMax]
 }
 
 proc spare_take {box} {
+    spare_take_area [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+proc spare_take_area {x1 y1 x2 y2} {
     set height $::spare_row_height
-    set y [expr {[$box yMin] - ([$box yMin] - $::spare_row_offset) % $height}]
-    for {} {$y < [$box yMax]} {incr y $height} {
-        dict lappend ::spare_taken $y [list [$box xMin] [$box xMax]]
+    set y [expr {$y1 - ($y1 - $::spare_row_offset) % $height}]
+    for {} {$y < $y2} {incr y $height} {
+        dict lappend ::spare_taken $y [list $x1 $x2]
     }
 }
 
