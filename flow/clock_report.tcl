@@ -156,17 +156,37 @@ foreach clock [all_clocks] {
 close $table
 
 # A register that no clock reaches, such as one whose clock pin is tied
-# off, is in no clock's list above.
+# off, is in no clock's list above. Spare flops are tied off by design and
+# are counted apart where a tie cell drives their clock pin.
+proc tied_spare_flop {pin} {
+    if {![string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+        return 0
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        if {[string match TIELO* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set clocked [dict create]
 foreach pin [all_registers -clock [all_clocks] -edge_triggered -clock_pins] {
     dict set clocked [get_full_name $pin] 1
 }
 set off_clock {}
+set spare_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[is_sink $pin] && ![dict exists $clocked [get_full_name $pin]]} {
-        lappend off_clock [get_full_name [get_cells -of_objects $pin]]
+        set register [get_full_name [get_cells -of_objects $pin]]
+        if {[tied_spare_flop $pin]} {
+            incr spare_flops
+        } else {
+            lappend off_clock $register
+        }
     }
 }
+puts "figure clocks $tag spare_flops_tied $spare_flops"
 if {[llength $off_clock] > 0} {
     puts "fail clocks $tag: [llength $off_clock] registers on no clock, first [lindex [lsort $off_clock] 0]"
     set failed 1
