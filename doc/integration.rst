@@ -56,6 +56,7 @@ Constraints of each mode               ``views/<level>_func.sdc``,
                                        ``views/<level>_shift.sdc``
 Register mean clock arrival            ``views/<level>_ss.clock_mean``,
                                        ``_tt``, ``_ff``
+Spare cells                            ``spares.tsv``
 =====================================  ==========================================
 
 The three SPEF files hold the final stage's one extraction, copied under
@@ -65,6 +66,14 @@ loaded, from the constraints without the input driving cells, so that no
 view takes the clock-to-output of another corner or the port driver's
 delay. The constraints in ``constraints/`` are the ones to use at the chip
 level. They select the mode by ``SIGNOFF_MODE`` (``func`` or ``shift``).
+
+``spares.tsv`` lists the level's spare cells for metal-only changes, one a
+line with its island, instance name, master, placement origin in um and
+DEF orientation (specification, section 9.3). Every input of a spare cell
+is on its island's tie net (``<island>_tie``), held low, and every output
+is open, so a change moves the pins it uses from the tie net to its own
+nets. The burst slice has its islands on the base's sites and names, and
+the burst top keeps the base top's spare cells through the ECO.
 
 3. Physical
 ===========

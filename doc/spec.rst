@@ -520,6 +520,52 @@ east edge. The register port sits on the south edge in the middle of the
 spine. The spine holds several times the area of the top's own logic, and
 no logic is added to fill it.
 
+9.3 Spare cells
+---------------
+
+Every level of both revisions carries spare cells for metal-only changes.
+They stand in islands, each a single row of abutted cells on legal sites
+with a fixed placement status, so that legalization moves the logic around
+them and a revision placed anew can put them back on the same sites. Each
+island holds one tie cell, which drives every input of the island low, and
+the LVT gates and flop of the next table, chosen among the cells that the
+routed slice uses most. Outputs are left open.
+
+==========================  =====  =========  =====================================
+Cell                        Count  Width um   Use in the routed slice (release 1.0)
+==========================  =====  =========  =====================================
+``TIELOx1_ASAP7_75t_L``     1      0.162      ties every input of the island
+``INVx1_ASAP7_75t_L``       2      0.162      7,103 cells
+``NAND2x1_ASAP7_75t_L``     2      0.324      157 cells
+``NOR2x1_ASAP7_75t_L``      2      0.324      192 cells
+``AOI21x1_ASAP7_75t_L``     1      0.432      74 cells
+``OAI21x1_ASAP7_75t_L``     1      0.432      228 cells
+``XOR2x2_ASAP7_75t_L``      1      0.594      115 cells
+``BUFx2_ASAP7_75t_L``       1      0.270      290 cells
+``DFFHQNx1_ASAP7_75t_L``    2      1.080      the plain twin of ``SDFHx1``
+==========================  =====  =========  =====================================
+
+An island is 5.670 um long (105 sites) and 1.531 um2. Its gates, tie cell
+and tie net are kept from repair and resizing. The flops are not, because
+the tree builder stops on a kept flop; their clock and data pins are tied
+low, so they are no sinks of the tree, and they stay off the scan chains.
+Instances are named ``spare_<region>_<n>_<cell>_<k>``, where the region is
+the module at the first level of the names of most registers around the
+island, or ``ports`` (slice) and ``spine`` (top) for the level's own
+registers. In the slice every island took a bank's or the steering's name,
+since the bank registers outnumber the port and drain registers even in
+the strip mouths.
+
+Islands are placed after global placement, never within 1.08 um (four
+rows) of a die edge, where the pins' first cells and wires crowd. A first
+island goes to each 36 um tile of the core that holds at least 20 cells,
+at the legal spot nearest the centre of those cells, unless another island
+lies within half a tile. Further islands go next to the cell farthest from any island until
+every cell is within 32 um of one, Manhattan between centres. Legalization
+and repair move cells by a few microns, so the 8 um between this aim and
+the limit of 40 um covers them. The place stage reports the largest
+distance on the legal placement and flags one over 40 um.
+
 10. Power
 =========
 

@@ -108,6 +108,29 @@ Open items and known weaknesses:
   checks, the flat timing of both tops and the release bars, which `make
   signoff`, `make own-checks-burst` and `make release` run.
 
+## Work toward release 1.1
+
+Release 1.1 is the tapeout database. It adds spare cells for metal-only
+changes at every level of both revisions (specification, section 9.3):
+islands of a tie cell, ten LVT gates and two plain flops, placed after
+global placement so that every standard cell lies within 40 um of an
+island. Spare cells are counted apart from the standard cells, here and in
+the size report. The next table gives them for the levels laid out so far
+(runs record 022).
+
+| Level | Islands | Spare cells | Spare area | Largest distance, final |
+|---|---|---|---|---|
+| fse_slice | 30 | 390 | 45.9 um2 | 27.0 um |
+| fse_slice_burst | 30, on the base's sites | 390 | 45.9 um2 | 26.9 um |
+| fse_top | not laid out yet | | | |
+| fse_top_burst | not laid out yet | | | |
+
+The outline stays as frozen at base freeze. The floorplan check now holds
+die and core to it exactly and reports the utilization instead of judging
+it: 59.1% on the slice with its spare cells, which take 0.40 points of it.
+`make handoff` also writes `build/<level>/spares.tsv`, the list of the
+level's spare cells for the metal-only changes.
+
 ## Building
 
 The project needs the `signoff` command, which is its sign-off, and the
@@ -118,7 +141,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | Command | What it does |
 |---|---|
 | `make ci` | the checks of every landing (the test command, run by `.ci/run`, 30 to 40 minutes on 15 cores) |
-| `make handoff LEVEL=fse_slice` | the slice from RTL to GDS and its views, in `build/fse_slice/` |
+| `make handoff LEVEL=fse_slice` | the slice from RTL to GDS, its views and its spare cell list, in `build/fse_slice/` |
 | `make handoff LEVEL=fse_top` | the top, after the slice |
 | `make flow` | both levels to GDS, each followed by the flow gate |
 | `make bumps` | the IR analysis of both levels and the top's bump file for sign-off |
