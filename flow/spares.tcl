@@ -273,10 +273,10 @@ proc spare_island_centres {} {
     return $centres
 }
 
-# Each cell's distance to its nearest island, in database units.
-proc spare_distances {centres} {
+# Each point's distance to its nearest island, in database units.
+proc spare_distances {centres points} {
     set distances {}
-    foreach point $::spare_points {
+    foreach point $points {
         lassign $point x y
         set best ""
         foreach {island centre} $centres {
@@ -294,12 +294,37 @@ proc spare_distances {centres} {
 # Placement
 # ----------------------------------------------------------------------------
 
+# Points over the rows, so that every legal place of a cell lies within
+# half the gap between aim and limit of one of them.
+proc spare_row_points {} {
+    set step [expr {[um [expr {($::spare_distance - $::spare_aim) / 2.0}]]}]
+    set points {}
+    set next_y ""
+    foreach row_y [lsort -integer [dict keys $::spare_row_list]] {
+        if {$next_y ne "" && $row_y < $next_y} {
+            continue
+        }
+        set next_y [expr {$row_y + $step}]
+        set y [expr {$row_y + $::spare_row_height / 2}]
+        foreach segment [dict get $::spare_row_list $row_y] {
+            lassign $segment x1 x2
+            for {set x $x1} {$x < $x2} {incr x $step} {
+                lappend points [list $x $y]
+            }
+            lappend points [list $x2 $y]
+        }
+    }
+    return $points
+}
+
 # Islands go on a grid over the core, each at the legal spot nearest the
 # centre of the cells of its tile. A tile with too few cells gets none, and
 # nor does one whose centre lies within half a pitch of an island's, as
-# where a strip of the slice straddles two tiles. Where a cell is still
-# farther than the aim from every island, one more island goes next to
-# it, until none is.
+# where a strip of the slice straddles two tiles. Where a point of the
+# rows is still farther than the aim from every island, one more island
+# goes next to it, until none is. Repair adds buffers after this, on long
+# nets away from the logic too, so the rows are covered and not only the
+# cells.
 proc spare_place_grid {} {
     set block [ord::get_db_block]
     set core  [$block getCoreArea]
@@ -352,8 +377,8 @@ proc spare_place_grid {} {
         incr made
     }
 
-    set centres [spare_island_centres]
-    set distances [spare_distances $centres]
+    set targets [spare_row_points]
+    set distances [spare_distances [spare_island_centres] $targets]
     set added 0
     while 1 {
         set worst -1
@@ -369,7 +394,7 @@ proc spare_place_grid {} {
         if {$worst <= $aim} {
             break
         }
-        lassign [lindex $::spare_points $far] x y
+        lassign [lindex $targets $far] x y
         set spot [spare_spot $x $y $width $aim]
         if {$spot eq "" || $added >= $::spare_max_added} {
             break
@@ -377,7 +402,7 @@ proc spare_place_grid {} {
         set island [spare_add $spot $x $y]
         set centre [dict get [spare_island_centres] $island]
         set updated {}
-        foreach point $::spare_points distance $distances {
+        foreach point $targets distance $distances {
             set to [expr {abs([lindex $centre 0] - [lindex $point 0]) + abs([lindex $centre 1] - [lindex $point 1])}]
             lappend updated [expr {min($distance, $to)}]
         }
@@ -492,7 +517,7 @@ proc report_spares {stage} {
     }
     set worst 0
     if {[dict size $centres] > 0} {
-        set worst [tcl::mathfunc::max {*}[spare_distances $centres]]
+        set worst [tcl::mathfunc::max {*}[spare_distances $centres $::spare_points]]
     }
     set worst [dbu_to_um $worst]
     puts "figure $stage spare_islands [dict size $centres]"
