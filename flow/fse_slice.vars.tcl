@@ -138,9 +138,10 @@ set place_density    0.68
 
 # Each island holds one tie cell, which ties every input low, and the
 # logic's most used LVT gates and two plain flops. Islands stand on a grid
-# among the logic (flow/spares.tcl) and are placed until no cell is
-# farther than the aim from one at global placement, which leaves room
-# for legalization and repair within the distance limit.
+# among the logic (flow/spares.tcl), and more are added until every point
+# of a sampling of the rows is within the aim of one. The rows are sampled
+# at half the gap between aim and limit, so any legal place of a cell is
+# within the limit, whatever repair adds.
 set spare_tie_cell    TIELOx1_ASAP7_75t_L
 set spare_cells {
     INVx1_ASAP7_75t_L    2
