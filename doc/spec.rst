@@ -554,17 +554,22 @@ the module at the first level of the names of most registers around the
 island, or ``ports`` (slice) and ``spine`` (top) for the level's own
 registers. In the slice every island took a bank's or the steering's name,
 since the bank registers outnumber the port and drain registers even in
-the strip mouths.
+the strip mouths. At the top the islands are named after the record ports,
+the links, the register file and its front, the reset control, the sweep,
+the time base, the vector buffer and the export.
 
 Islands are placed after global placement, never within 1.08 um (four
 rows) of a die edge, where the pins' first cells and wires crowd. A first
 island goes to each 36 um tile of the core that holds at least 20 cells,
 at the legal spot nearest the centre of those cells, unless another island
-lies within half a tile. Further islands go next to the cell farthest from any island until
-every cell is within 32 um of one, Manhattan between centres. Legalization
-and repair move cells by a few microns, so the 8 um between this aim and
-the limit of 40 um covers them. The place stage reports the largest
-distance on the legal placement and flags one over 40 um.
+lies within half a tile. Further islands go next to the farthest point of
+a 4 um sampling of the rows until every such point is within 32 um of
+one, Manhattan between centres. Any legal place then lies within
+32 + 4 = 36 um of an island, whatever repair and legalization put there
+later, which leaves 4 um to the limit of 40 um. The rows and not only the
+placed cells are covered, because repair buffers long nets where global
+placement left few cells. The place stage reports the largest distance
+on the legal placement and flags one over 40 um.
 
 10. Power
 =========

@@ -113,21 +113,27 @@ Open items and known weaknesses:
 Release 1.1 is the tapeout database. It adds spare cells for metal-only
 changes at every level of both revisions (specification, section 9.3):
 islands of a tie cell, ten LVT gates and two plain flops, placed after
-global placement so that every standard cell lies within 40 um of an
-island. Spare cells are counted apart from the standard cells, here and in
-the size report. The next table gives them for the levels laid out so far
-(runs record 022).
+global placement so that every legal place of a standard cell lies within
+40 um of an island. Spare cells are counted apart from the standard cells,
+here and in the size report. The next table gives them for the levels laid
+out so far (runs record 022).
 
 | Level | Islands | Spare cells | Spare area | Largest distance, final |
 |---|---|---|---|---|
-| fse_slice | 30 | 390 | 45.9 um2 | 27.0 um |
-| fse_slice_burst | 30, on the base's sites | 390 | 45.9 um2 | 26.9 um |
-| fse_top | not laid out yet | | | |
+| fse_slice | 20 | 260 | 30.6 um2 | 29.1 um |
+| fse_slice_burst | 20, on the base's sites | 260 | 30.6 um2 | 29.1 um |
+| fse_top | 107 | 1,391 | 163.8 um2 | 33.2 um |
 | fse_top_burst | not laid out yet | | | |
+
+Both slices with their spare cells pass their flow gates, and the slice
+passes its own checks and the sign-off checks that spare cells could
+touch. **The top with spare cells misses setup by 21.0 ps at SS** (52
+ends, scan and record inputs), against +4.9 ps without them at the same
+thread count, and fails its flow gate; the cause is open.
 
 The outline stays as frozen at base freeze. The floorplan check now holds
 die and core to it exactly and reports the utilization instead of judging
-it: 59.1% on the slice with its spare cells, which take 0.40 points of it.
+it: 58.7% on the slice, of which its spare cells take 0.26 points.
 `make handoff` also writes `build/<level>/spares.tsv`, the list of the
 level's spare cells for the metal-only changes.
 
