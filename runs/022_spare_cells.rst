@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. 022_spare_cells.rst  Spare cell islands in the slice
+.. 022_spare_cells.rst  Spare cell islands at every level
 .. ----------------------------------------------------------------------------
 
 =====================================
@@ -10,76 +10,99 @@ Run 022: spare cell islands
 =======
 
 Release 1.1 puts spare cells into every level (specification, section
-9.3). This record covers the slice and the burst slice. The top was not
-laid out, because no top build was at hand, so its islands, the burst top's
-ECO check on them and the top's frozen core are untried.
-
-The slice was laid out again from the place stage on
-(``make handoff LEVEL=fse_slice``, THREADS = 4) at commit 229425c, on the
-synthesis, floorplan and global placement of the release build. For a
-baseline at the same thread count, commit 624267c was laid out from the
-same place stage input; it gave the figures of run 016 exactly. The burst
-slice was laid out from its sources (``make burst-slice``, THREADS = 4) on
-the base's spare list. Figures are the flow's, at the final stage on
-extracted parasitics, unless the sign-off command is named.
+9.3). The slice was laid out again from the place stage on
+(``make handoff LEVEL=fse_slice``, THREADS = 4), on the synthesis,
+floorplan and global placement of the release build, and the burst slice
+from its sources (``make burst-slice``) on the base's spare list. The top
+was laid out from its synthesis on these slices (``make handoff
+LEVEL=fse_top``). For baselines at the same thread count, commit 624267c
+(release 1.0, no spare cells) was laid out from the same inputs; it gave
+the figures of run 016 exactly, for the slice and the top. The final
+layouts are those of commit d35d74a. Figures are the flow's, at the final
+stage on extracted parasitics, unless the sign-off command is named. The
+burst top was not laid out.
 
 2. Islands
 ==========
 
-The place stage put 20 islands on the 36 um grid and 10 more next to the
-farthest cells, after which no cell was farther than 31.9 um from an
-island at global placement. The log of the slice's place stage gives::
+Three placement rules were tried on the slice and the top. The next table
+gives the islands and the largest distance from a cell to an island on
+the legal placement of the place stage.
+
+===================================================  ==========  ===========  ===========
+Rule                                                 Islands     Slice        Top
+===================================================  ==========  ===========  ===========
+Cells within 32 um, edge rows allowed                30, none    27.7 um      not run
+Cells within 32 um, four rows off the edge           30, 63      27.7 um      92.0 um
+Cells and pins within 32 um, four rows off the edge  none, 65    not run      74.3 um
+Rows within 32 um, four rows off the edge            20, 107     29.1 um      33.2 um
+===================================================  ==========  ===========  ===========
+
+With islands allowed in the rows along the die's edges, the base slice
+routed clean, but the burst slice on its islands routed with one cut
+spacing fault on V5, on ``drn_data[38]``, whose driver sat in the row
+above an island in the edge row of strip 1's mouth. Two further router
+passes left it. Islands now keep 1.08 um from every die edge, and both
+slices then routed with no fault.
+
+Covering only the cells at global placement left the top at 92.0 um:
+repair buffered the scan inputs after the islands were placed, with a
+chain of slew buffers (``load_slew7884`` to ``load_slew7889``) along the
+spine's south edge, where global placement had left few cells. Covering
+the pins as well left 74.3 um, since the chains run between pin and flop.
+Islands are now added until every point of a 4 um sampling of the rows is within
+32 um of one, so any legal place lies within 36 um. The slice's place log
+gives::
 
     figure place spare_islands_grid 20
-    figure place spare_islands_added 10
-    figure place spare_distance_global 31.9
-    figure place spare_islands 30
-    figure place spare_cells 390
-    figure place spare_area 45.9
-    figure place spare_distance 27.7
+    figure place spare_islands_added 0
+    figure place spare_distance_global 28.9
+    figure place spare_islands 20
+    figure place spare_cells 260
+    figure place spare_area 30.6
+    figure place spare_distance 29.1
 
-The final layout's list (``build/fse_slice/spares.tsv``) gives 27.0 um as
-the largest distance. The burst slice took the same 30 islands from that
-list. Its place DEF, the base's place DEF and the base's final DEF give
-every spare cell the same master, origin and orientation, and the burst
-slice's own list equals the base's.
-
-On the first layout the islands could stand in the rows along the die's
-edges. The base routed clean, but the burst slice on those islands
-routed with one cut spacing fault on V5, on ``drn_data[38]``, whose
-driver sat in the row above an island in the edge row of strip 1's mouth.
-Two further router passes left it. Islands now keep 1.08 um from every
-die edge. Both slices then routed with no fault.
+and the top's gives 44 grid islands, 63 added, 107 islands, 1,391 cells,
+163.8 um2 and 33.2 um. The final layouts' lists (``spares.tsv``) give the
+same largest distances, 29.1 um in the slice, 29.1 um in the burst slice
+and 33.2 um in the top. The burst slice's place DEF, the base's place DEF
+and the base's final DEF give every spare cell the same master, origin
+and orientation, and the burst slice's list equals the base's.
 
 3. Figures
 ==========
 
-The next table compares the slice with and without spare cells, and the
-burst slice with its release layout.
+The next table compares each level with its layout without spare cells.
 
-=========================  ==============  ==============  ==============  ==============
-Figure                     Base, 624267c   Base, 229425c   Burst (018)     Burst, 229425c
-=========================  ==============  ==============  ==============  ==============
-Spare cells                0               390             0               390
-Setup WNS at SS (flow)     +5.7 ps         +18.9 ps        +33.7 ps        +28.7 ps
-Hold WNS at FF (flow)      +7.4 ps         +6.7 ps         +7.0 ps         +8.6 ps
-Cell area (flow)           6,855.1 um2     6,838.5 um2     7,255.5 um2     7,267.6 um2
-Utilization                59.3%           59.1%           62.7%           62.8%
-Hold cells (HB)            10,234          9,402           n/a             9,803
-Router violations          0               0               0               0
-Bank loop reserve at SS    85.4 ps         97.2 ps         n/a             n/a
-Sign-off setup at SS       +7.8 ps         +35.5 ps        +36.4 ps        not run
-Sign-off hold at FF        +7.3 ps         +5.1 ps         +7.4 ps         not run
-=========================  ==============  ==============  ==============  ==============
+=========================  ============  ============  ============  ============  ============  ============
+Figure                     Slice,        Slice,        Burst slice   Burst slice,  Top,          Top,
+                           624267c       d35d74a       (018)         d35d74a       624267c       d35d74a
+=========================  ============  ============  ============  ============  ============  ============
+Spare cells                0             260           0             260           0             1,391
+Setup WNS at SS (flow)     +5.7 ps       +35.7 ps      +33.7 ps      +40.1 ps      +4.9 ps       -21.0 ps
+Setup TNS at SS (flow)     0             0             0             0             0             -118 ps
+Hold WNS at FF (flow)      +7.4 ps       +8.7 ps       +7.0 ps       +7.1 ps       +5.5 ps       +6.5 ps
+Cell area (flow)           6,855.1 um2   6,787.7 um2   7,255.5 um2   7,291.7 um2   10,078.3 um2  10,419.7 um2
+Utilization                59.3%         58.7%         62.7%         63.0%         10.8%         11.1%
+Hold cells (HB)            10,234        9,164         n/a           10,287        16,116        17,610
+Router violations          0             0             0             0             0             0
+Bank loop reserve at SS    85.4 ps       101.2 ps      n/a           n/a           n/a           n/a
+Sign-off setup at SS       +7.8 ps       +39.1 ps      +36.4 ps      not run       +11.8 ps      not run
+Sign-off hold at FF        +7.3 ps       +8.8 ps       +7.4 ps       not run       +5.7 ps       not run
+=========================  ============  ============  ============  ============  ============  ============
 
-The sign-off figures of the base without spare cells are those of run
-016, whose layout commit 624267c gives again at the same figures.
+The sign-off figures without spare cells are those of run 016 and 018,
+whose layouts commit 624267c gives again. The slice's spare cells take
+30.6 um2, 0.26% of its free area, yet its cell area fell, since the new
+placement needed fewer hold cells. The flow's cell area leaves out tie
+cells, as it always has.
 
-The spare cells add 45.9 um2, 0.40% of the free area, yet the slice's
-cell area fell, since the new placement needed fewer hold cells. The flow's
-cell area leaves out tie cells, as it always has. The tree and the
-repairs follow the new placement, so the other figures move by as much as
-they do between two placements.
+The top with spare cells misses setup at SS by 21.0 ps on 52 ends. The
+worst paths run from ``scan_in[20]`` and ``scan_in[21]`` into
+``u_slice2`` behind five hold cells each, and from record inputs into
+their port flops (``rec_data[382]``, -10.9 ps). The top was laid out on
+the new slices' views as well as with its own islands, so the two causes
+are not yet told apart (section 5).
 
 4. Checks
 =========
@@ -98,32 +121,37 @@ in the slice's place folder it failed::
     miss flow.fse_slice.misses: 1 miss lines in the stage logs
     fail gate fse_slice at final
 
-The next table lists the own checks on the layouts of commit 229425c.
-
-=============================================  ===================================================
-Check                                          Result
-=============================================  ===================================================
-Flow gate, slice and burst slice               pass, 60 spare flop clocks counted apart
-Floorplan check, slice final DEF               pass, 59.1%, 60 spare flops off the chains
-Floorplan check, burst slice final DEF         pass, 62.8%
-Equivalence, synthesized and final netlists    pass, equivalent (exit 0)
-Scan shift, placed netlist                     pass, 8 chains, 10,696 flops, 34,231 instances
-Clock report, SS and FF                        pass, 60 tied spare flops counted apart
-SLVT share                                     pass, 8.3%
-Bank loop reserve                              97.2 ps, bank 3
-=============================================  ===================================================
-
-The clock report had failed at first on the 60 spare flops as registers
-on no clock. It now counts a flop apart where a tie cell drives its clock
+The clock report had failed at first on the spare flops as registers on
+no clock. It now counts a flop apart where a tie cell drives its clock
 pin, and it still fails a copy of the netlist with one spare flop renamed::
 
     fail clocks fse_slice ss: 1 registers on no clock, first renamed_dffhqnx1_0
 
-The sign-off command ran with the checks that spare cells could touch:
-``signoff run signoff/fse_slice.toml -j 3 --only
+The next table lists the own checks on the final layouts.
+
+=============================================  ===================================================
+Check                                          Result
+=============================================  ===================================================
+Flow gate, slice                               pass, 40 spare flop clocks counted apart
+Flow gate, burst slice                         pass
+Flow gate, top                                 fail on setup (-21.0 ps), all else passed,
+                                               214 spare flop clocks counted apart
+Floorplan check, slice                         pass, 58.7%, 40 spare flops off the chains
+Floorplan check, burst slice                   pass, 63.0%
+Floorplan check, top                           pass, frozen core 0 0 651.564 139.050 um held,
+                                               214 spare flops off the chains
+Equivalence, slice, synthesized and final      pass, equivalent (exit 0)
+Scan shift, slice placed netlist               pass, 8 chains, 10,696 flops, 34,101 instances
+Clock report, slice, SS and FF                 pass, 40 tied spare flops counted apart
+SLVT share, slice                              pass, 8.8%
+Bank loop reserve, slice                       101.2 ps, bank 3
+=============================================  ===================================================
+
+The sign-off command ran on the slice with the checks that spare cells
+could touch: ``signoff run signoff/fse_slice.toml -j 3 --only
 equiv,rtl,structure,constrained,clocks,electrical,slack,placement --out
-build/so_spares``. All eight passed, and the run ended SIGNOFF PARTIAL,
-as a run with ``--only`` does::
+build/so_spares``. All eight passed, and the run ended SIGNOFF PARTIAL, as
+a run with ``--only`` does::
 
     PASS  placement    4 of 4 items passed
     PASS  structure    7 of 7 items passed
@@ -133,18 +161,17 @@ as a run with ``--only`` does::
     PASS  slack        36 of 36 items passed
     PASS  constrained  19 of 19 items passed
     PASS  clocks       10 of 10 items passed
-    figures: ... cell_area_um2=6847.7 ... setup_slack_ns=0.035542 hold_slack_ns=0.00514
+    figures: ... cell_area_um2=6796.5 ... setup_slack_ns=0.0391 hold_slack_ns=0.008762
 
-5. Unchecked
-============
+5. Open and unchecked
+=====================
 
-- The top and the burst top were not laid out, so their islands, the
-  distance at the top, the top's frozen core (0 0 651.564 139.050 um, the
-  rows' extent as the floorplan script makes it) and the ECO's check that
-  it leaves the base's spare cells alone have not run.
-- The burst slice's equivalence, scan shift and clock checks, the sign-off
-  command's other checks on both slices and the size report (which needs
-  the top) were not run. The slice's sign-off hold slack fell from +7.3
-  to +5.1 ps with the new placement; it is still met.
-- The spare distance is judged at the place stage. The list's figure on
-  the final layout (27.0 um) is reported, not judged.
+- The top with spare cells fails the flow gate on setup (-21.0 ps at SS,
+  52 ends). Whether its islands or the new slices' views cause it is open.
+- The burst top was not laid out, so the ECO's check that it leaves the
+  base's spare cells alone has not run.
+- The top's own checks but the floorplan check, the burst slice's own
+  checks but the gate and the floorplan check, the sign-off command on any
+  level but the slice, and the size report were not run.
+- The spare distance is judged at the place stage. The lists' figures on
+  the final layouts are reported, not judged.

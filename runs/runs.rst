@@ -52,9 +52,10 @@ Run   Level      Stage reached   WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um
 021   burst      final           +3.3    0       +5.3     0         0    10,127 top   309c49a
 021   fse_top    sign-off        +11.8   0       +5.7     0         0    10,079       65a783a
 021   burst      sign-off        +13.2   0       +5.7     0         0    10,128 top   55c51af
-022   fse_slice  final           +18.9   0       +6.7     0         0    6,839        229425c
-022   fse_slice  sign-off        +35.5   n/a     +5.1     n/a       n/a  6,848        229425c
-022   burst      final           +28.7   0       +8.6     0         0    7,268 slice  229425c
+022   fse_slice  final           +35.7   0       +8.7     0         0    6,788        d35d74a
+022   fse_slice  sign-off        +39.1   n/a     +8.8     n/a       n/a  6,797        d35d74a
+022   burst      final           +40.1   0       +7.1     0         0    7,292 slice  d35d74a
+022   fse_top    final           -21.0   -118    +6.5     0         0    10,420       d35d74a
 ====  =========  ==============  ======  ======  =======  ========  ===  ===========  ================
 
 Run 007 measured the static IR drop of the top with its bump feed and set
