@@ -101,8 +101,10 @@ The top with spare cells misses setup at SS by 21.0 ps on 52 ends. The
 worst paths run from ``scan_in[20]`` and ``scan_in[21]`` into
 ``u_slice2`` behind five hold cells each, and from record inputs into
 their port flops (``rec_data[382]``, -10.9 ps). The top was laid out on
-the new slices' views as well as with its own islands, so the two causes
-are not yet told apart (section 5).
+the new slices' views as well as with its own islands. The same top on the
+release slices' views (``build/top_relslice``) stopped at global route on
+-21.2 ps of setup, so the islands of the top take part; section 5 gives
+what is known.
 
 4. Checks
 =========
@@ -134,8 +136,9 @@ Check                                          Result
 =============================================  ===================================================
 Flow gate, slice                               pass, 40 spare flop clocks counted apart
 Flow gate, burst slice                         pass
-Flow gate, top                                 fail on setup (-21.0 ps), all else passed,
-                                               214 spare flop clocks counted apart
+Flow gate, top                                 miss on setup (-21.0 ps), listed as pending,
+                                               all else passed, 214 spare flop clocks
+                                               counted apart
 Floorplan check, slice                         pass, 58.7%, 40 spare flops off the chains
 Floorplan check, burst slice                   pass, 63.0%
 Floorplan check, top                           pass, frozen core 0 0 651.564 139.050 um held,
@@ -166,8 +169,13 @@ a run with ``--only`` does::
 5. Open and unchecked
 =====================
 
-- The top with spare cells fails the flow gate on setup (-21.0 ps at SS,
-  52 ends). Whether its islands or the new slices' views cause it is open.
+- The top with spare cells misses setup (-21.0 ps at SS, 52 ends), which
+  ``signoff/pending`` lists as ``flow.fse_top.setup``. Its hold before
+  repair at global route read -32.3 ps against -7.5 ps without spare
+  cells, and 1,494 more hold cells went in. A top with islands on the
+  release slices' views stopped at global route (setup -21.2 ps, under
+  the -15.0 ps that the flow routes at), so the new slices' views alone
+  do not explain it; the cause is open.
 - The burst top was not laid out, so the ECO's check that it leaves the
   base's spare cells alone has not run.
 - The top's own checks but the floorplan check, the burst slice's own

@@ -29,7 +29,7 @@ changed register logic brought in by a functional ECO (runs records 018,
 **Release 1.0 is signed off.** All four levels gave SIGNOFF PASS with the
 release bars (`signoff run --release`) on the release build: fse_slice (29
 checks passed), fse_top (30), fse_slice_burst (30) and fse_top_burst (31).
-`signoff/pending` is empty. The burst top's earlier failures (slew at the
+`signoff/pending` was empty at the release. The burst top's earlier failures (slew at the
 burst slices' pins, hold on two scan hops and the port skew of a new
 register) were fixed in the ECO and its last repair (runs record 021).
 
@@ -129,7 +129,8 @@ Both slices with their spare cells pass their flow gates, and the slice
 passes its own checks and the sign-off checks that spare cells could
 touch. **The top with spare cells misses setup by 21.0 ps at SS** (52
 ends, scan and record inputs), against +4.9 ps without them at the same
-thread count, and fails its flow gate; the cause is open.
+thread count. Its flow gate passes only because `signoff/pending` lists
+the miss (`flow.fse_top.setup`); the cause is open.
 
 The outline stays as frozen at base freeze. The floorplan check now holds
 die and core to it exactly and reports the utilization instead of judging
