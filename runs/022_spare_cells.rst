@@ -20,7 +20,7 @@ LEVEL=fse_top``). For baselines at the same thread count, commit 624267c
 the figures of run 016 exactly, for the slice and the top. The final
 layouts are those of commit d35d74a. Figures are the flow's, at the final
 stage on extracted parasitics, unless the sign-off command is named. The
-burst top was not laid out.
+burst top was laid out by its ECO on this top (``make burst-top``).
 
 2. Islands
 ==========
@@ -129,6 +129,18 @@ pin, and it still fails a copy of the netlist with one spare flop renamed::
 
     fail clocks fse_slice ss: 1 registers on no clock, first renamed_dffhqnx1_0
 
+The functional ECO of the burst top now stops if it changes any base
+spare cell. On the base top with islands it removed 318 dead cells and
+kept all 1,391 spare cells as they were (``figure function_eco
+spare_cells 1391``), and the burst top's list equals the base top's. With
+an edit that ties a spare flop's output, added to a copy of the edit list,
+the stage stopped::
+
+    Error: function_eco.tcl, 652 the ECO changed the base's spare cells (1391 before, 1391 after)
+
+An edit that removes a spare flop stopped earlier, on the kept tie net
+(ODB-0372).
+
 The next table lists the own checks on the final layouts.
 
 =============================================  ===================================================
@@ -139,6 +151,8 @@ Flow gate, burst slice                         pass
 Flow gate, top                                 miss on setup (-21.0 ps), listed as pending,
                                                all else passed, 214 spare flop clocks
                                                counted apart
+Flow gate, burst top                           miss on setup (-35.2 ps), listed as pending,
+                                               all else passed
 Floorplan check, slice                         pass, 58.7%, 40 spare flops off the chains
 Floorplan check, burst slice                   pass, 63.0%
 Floorplan check, top                           pass, frozen core 0 0 651.564 139.050 um held,
@@ -176,10 +190,12 @@ a run with ``--only`` does::
   release slices' views stopped at global route (setup -21.2 ps, under
   the -15.0 ps that the flow routes at), so the new slices' views alone
   do not explain it; the cause is open.
-- The burst top was not laid out, so the ECO's check that it leaves the
-  base's spare cells alone has not run.
-- The top's own checks but the floorplan check, the burst slice's own
-  checks but the gate and the floorplan check, the sign-off command on any
-  level but the slice, and the size report were not run.
+- The burst top, laid out by the ECO on the base top with islands, misses
+  setup by 35.2 ps at SS on 51 ends (hold +5.5 ps, router violations 0),
+  against +3.3 ps in runs record 021. The same pending row covers it,
+  since the gate's key names the level and not the revision.
+- The tops' own checks but the floorplan check and the gate, the burst
+  slice's own checks but the gate and the floorplan check, the sign-off
+  command on any level but the slice, and the size report were not run.
 - The spare distance is judged at the place stage. The lists' figures on
   the final layouts are reported, not judged.

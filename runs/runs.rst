@@ -56,6 +56,7 @@ Run   Level      Stage reached   WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um
 022   fse_slice  sign-off        +39.1   n/a     +8.8     n/a       n/a  6,797        d35d74a
 022   burst      final           +40.1   0       +7.1     0         0    7,292 slice  d35d74a
 022   fse_top    final           -21.0   -118    +6.5     0         0    10,420       d35d74a
+022   burst      final           -35.2   -142    +5.5     0         0    10,467 top   d35d74a
 ====  =========  ==============  ======  ======  =======  ========  ===  ===========  ================
 
 Run 007 measured the static IR drop of the top with its bump feed and set

@@ -123,14 +123,16 @@ out so far (runs record 022).
 | fse_slice | 20 | 260 | 30.6 um2 | 29.1 um |
 | fse_slice_burst | 20, on the base's sites | 260 | 30.6 um2 | 29.1 um |
 | fse_top | 107 | 1,391 | 163.8 um2 | 33.2 um |
-| fse_top_burst | not laid out yet | | | |
+| fse_top_burst | 107, the base top's | 1,391 | 163.8 um2 | 33.2 um |
 
 Both slices with their spare cells pass their flow gates, and the slice
 passes its own checks and the sign-off checks that spare cells could
-touch. **The top with spare cells misses setup by 21.0 ps at SS** (52
-ends, scan and record inputs), against +4.9 ps without them at the same
-thread count. Its flow gate passes only because `signoff/pending` lists
-the miss (`flow.fse_top.setup`); the cause is open.
+touch. The burst top's ECO keeps the base top's spare cells unchanged.
+**Both tops with spare cells miss setup at SS**, the base top by 21.0 ps
+(52 ends, scan and record inputs) against +4.9 ps without them at the same
+thread count, and the burst top by 35.2 ps. Their flow gates pass only
+because `signoff/pending` lists the miss (`flow.fse_top.setup`); the cause
+is open.
 
 The outline stays as frozen at base freeze. The floorplan check now holds
 die and core to it exactly and reports the utilization instead of judging
