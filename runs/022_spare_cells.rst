@@ -100,11 +100,13 @@ cells, as it always has.
 The top with spare cells misses setup at SS by 21.0 ps on 52 ends. The
 worst paths run from ``scan_in[20]`` and ``scan_in[21]`` into
 ``u_slice2`` behind five hold cells each, and from record inputs into
-their port flops (``rec_data[382]``, -10.9 ps). The top was laid out on
-the new slices' views as well as with its own islands. The same top on the
-release slices' views (``build/top_relslice``) stopped at global route on
--21.2 ps of setup, so the islands of the top take part; section 5 gives
-what is known.
+their port flops (``rec_data[382]``, -10.9 ps). The top's synthesis
+reads the slice's timing view, so on the new slices it gave 38,279 cells
+against 38,325. A top with islands on the release slices' views
+(``build/top_relslice``) had the release synthesis byte for byte, and
+stopped at global route on -21.2 ps of setup, where the top without
+islands reads -0.5 ps. The islands of the top therefore take part in the
+miss; section 5 gives what is known.
 
 4. Checks
 =========
@@ -162,6 +164,8 @@ Scan shift, slice placed netlist               pass, 8 chains, 10,696 flops, 34,
 Clock report, slice, SS and FF                 pass, 40 tied spare flops counted apart
 SLVT share, slice                              pass, 8.8%
 Bank loop reserve, slice                       101.2 ps, bank 3
+Size report                                    block placed: 180,597 standard cells and
+                                               2,431 spare cells (4 x 260 + 1,391)
 =============================================  ===================================================
 
 The sign-off command ran on the slice with the checks that spare cells
@@ -187,15 +191,16 @@ a run with ``--only`` does::
   ``signoff/pending`` lists as ``flow.fse_top.setup``. Its hold before
   repair at global route read -32.3 ps against -7.5 ps without spare
   cells, and 1,494 more hold cells went in. A top with islands on the
-  release slices' views stopped at global route (setup -21.2 ps, under
-  the -15.0 ps that the flow routes at), so the new slices' views alone
-  do not explain it; the cause is open.
+  release slices' views and synthesis stopped at global route (setup
+  -21.2 ps, under the -15.0 ps that the flow routes at), so the new
+  slices' views alone do not explain it. How the islands cost the top its
+  setup, and what would win it back, is open.
 - The burst top, laid out by the ECO on the base top with islands, misses
   setup by 35.2 ps at SS on 51 ends (hold +5.5 ps, router violations 0),
   against +3.3 ps in runs record 021. The same pending row covers it,
   since the gate's key names the level and not the revision.
 - The tops' own checks but the floorplan check and the gate, the burst
-  slice's own checks but the gate and the floorplan check, the sign-off
-  command on any level but the slice, and the size report were not run.
+  slice's own checks but the gate and the floorplan check, and the
+  sign-off command on any level but the slice were not run.
 - The spare distance is judged at the place stage. The lists' figures on
   the final layouts are reported, not judged.
