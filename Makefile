@@ -25,7 +25,7 @@ CLOCK_GATING ?= 1
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 .PHONY: FORCE flow synth floorplan pdn scan_swap global_place scan_stitch place check \
-        cts setup hold groute droute antenna fill eco final gds views handoff pictures \
+        cts setup hold groute droute antenna fill eco final gds views spares handoff pictures \
         gate ir bumps signoff model test clean
 
 # ----------------------------------------------------------------------------
@@ -143,7 +143,11 @@ scan_swap_INPUTS    := $(OUT)/pdn/pdn.odb $(FLOW_DIR)/scan_swap.tcl $(LAYOUT_COM
 global_place_INPUTS := $(OUT)/scan_swap/scan_swap.odb $(FLOW_DIR)/global_place.tcl $(LAYOUT_COMMON)
 scan_stitch_INPUTS  := $(OUT)/global_place/global_place.odb $(FLOW_DIR)/scan_stitch.tcl \
                        $(LAYOUT_COMMON)
-place_INPUTS        := $(OUT)/scan_stitch/scan_stitch.odb $(FLOW_DIR)/place.tcl $(LAYOUT_COMMON)
+# A revision placed anew takes its base's spare islands (SPARES_FROM).
+SPARES_FROM ?=
+export SPARES_FROM
+place_INPUTS        := $(OUT)/scan_stitch/scan_stitch.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/spares.tcl \
+                       $(LAYOUT_COMMON) $(SPARES_FROM)
 
 # From the clock tree on, each stage reads the database of the one before.
 LATE_STAGES   := cts setup hold groute droute antenna fill eco final
@@ -166,7 +170,7 @@ pdn_SECTIONS          := Kit Power
 scan_swap_SECTIONS    := Kit Scan
 global_place_SECTIONS := Kit Placement
 scan_stitch_SECTIONS  := Kit Scan
-place_SECTIONS        := Kit Placement Port_stage
+place_SECTIONS        := Kit Placement Port_stage Spares
 cts_SECTIONS          := Kit Clock_tree Scan
 setup_SECTIONS        := Kit Repair
 hold_SECTIONS         := Kit Clock_tree Repair
@@ -257,11 +261,19 @@ $(OUT)/views/$(LEVEL)_$(view_name_$(corner)).spef: $(OUT)/final/final.odb ; \
 views: $(VIEWS) $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(LEVEL)_$(view_name_$(corner)).clock_mean \
                   $(OUT)/views/$(LEVEL)_$(view_name_$(corner)).spef)
 
+# The spare cells' list, for the metal-only changes that use them.
+$(OUT)/spares.tsv: $(OUT)/final/final.odb $(FLOW_DIR)/spares_list.py
+	python3 $(FLOW_DIR)/spares_list.py --def $(OUT)/final/final.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --out $@ > $(OUT)/final/spares.log 2>&1 || { tail -5 $(OUT)/final/spares.log; exit 1; }
+	grep '^figure' $(OUT)/final/spares.log
+
+spares: $(OUT)/spares.tsv
+
 # Each level hands off its views with its layout: GDS, final netlist and
-# DEF, a SPEF and a timing view a corner, the abstract and the constraints
-# of each mode. The views are defined above, since make expands a rule's
-# prerequisites where it reads them.
-handoff: $(GDS) $(OUT)/final.def $(OUT)/synth.v views
+# DEF, the spare cells' list, a SPEF and a timing view a corner, the
+# abstract and the constraints of each mode. The views are defined above,
+# since make expands a rule's prerequisites where it reads them.
+handoff: $(GDS) $(OUT)/final.def $(OUT)/synth.v $(OUT)/spares.tsv views
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -614,9 +626,9 @@ scan-shift:
 # ----------------------------------------------------------------------------
 
 # The patch applied to a copy of the sources. The slice is placed anew in
-# the base's floorplan with the base's pins. The top is the base's routed
-# top with the changed logic brought in by a functional ECO
-# (eco/burst/burst.mk).
+# the base's floorplan with the base's pins and spare islands. The top is
+# the base's routed top with the changed logic brought in by a functional
+# ECO (eco/burst/burst.mk).
 BURST_BUILD := $(BUILD)/burst
 BURST_SRC   := $(BURST_BUILD)/src
 BURST_ARGS  := BUILD=$(BURST_BUILD) RTL_DIR=$(BURST_SRC)/rtl TB_DIR=$(BURST_SRC)/tb \
@@ -628,8 +640,10 @@ burst-src:
 	eco/burst/apply.sh $(BURST_SRC)
 
 burst-slice:
-	$(MAKE) handoff LEVEL=fse_slice $(BURST_ARGS) PINS_DEF=$(BUILD)/fse_slice/final.def
-	$(MAKE) gate LEVEL=fse_slice $(BURST_ARGS) PINS_DEF=$(BUILD)/fse_slice/final.def
+	$(MAKE) handoff LEVEL=fse_slice $(BURST_ARGS) PINS_DEF=$(BUILD)/fse_slice/final.def \
+	  SPARES_FROM=$(BUILD)/fse_slice/spares.tsv
+	$(MAKE) gate LEVEL=fse_slice $(BURST_ARGS) PINS_DEF=$(BUILD)/fse_slice/final.def \
+	  SPARES_FROM=$(BUILD)/fse_slice/spares.tsv
 
 burst-top:
 	$(MAKE) eco-handoff LEVEL=fse_top $(BURST_ARGS) ECO_BASE=$(BUILD)/fse_top
@@ -655,8 +669,8 @@ include eco/burst/burst.mk
 
 # Each step appends a pass or fail line to the results file and the run
 # goes on, so one landing shows every miss; ci-summary fails on any. The
-# floorplan check reads the final database, since the partition's
-# utilization target holds on the routed base.
+# floorplan check reads the final database, where it holds the outline
+# frozen at base freeze and reports the routed utilization.
 CI_OUT     := $(BUILD)/ci
 CI_RESULTS := $(CI_OUT)/results.txt
 CI_JOBS    ?= 4

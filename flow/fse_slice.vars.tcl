@@ -186,15 +186,48 @@ set port_stage_output_cells {HB2xp67_ASAP7_75t_L}
 set port_stage_reach    15.0
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+
+# Each island holds one tie cell, which ties every input low, and the
+# logic's most used LVT gates and two plain flops. Islands stand on a grid
+# among the logic (flow/spares.tcl), and more are added until every point
+# of a sampling of the rows is within the aim of one. The rows are sampled
+# at half the gap between aim and limit, so any legal place of a cell is
+# within the limit, whatever repair adds.
+set spare_tie_cell    TIELOx1_ASAP7_75t_L
+set spare_cells {
+    INVx1_ASAP7_75t_L    2
+    NAND2x1_ASAP7_75t_L  2
+    NOR2x1_ASAP7_75t_L   2
+    AOI21x1_ASAP7_75t_L  1
+    OAI21x1_ASAP7_75t_L  1
+    XOR2x2_ASAP7_75t_L   1
+    BUFx2_ASAP7_75t_L    1
+    DFFHQNx1_ASAP7_75t_L 2
+}
+set spare_pitch       36.0
+set spare_min_cells   20
+set spare_aim         32.0
+set spare_distance    40.0
+set spare_max_added   40
+set spare_own_region  ports
+
+# Islands keep off the four rows along each die edge, where the pins'
+# first cells and their wires crowd. The burst slice's one router fault
+# lay beside an island in a mouth's edge row (runs record 025).
+set spare_edge_margin 1.08
+
+# ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------
 
+# Die and core in um, as frozen at base freeze
+set check_die              {0.000 0.000 153.900 184.680}
+set check_core             {0.000 0.000 153.900 184.680}
 set check_ratio            [expr {1.0 / 1.2}]
 set check_sram_count       12
 set check_min_strip        10.0
-# The outline is sized for 59% on the routed base; half a point either
-# way is about 58 um2 of cells.
-set check_utilization      {59.0 0.5}
 set check_region_max       75.0
 set check_top_layer        M6
 set check_top_supply_layer M6

@@ -303,15 +303,49 @@ set port_hold_cells  {HB4xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL}
 set port_flop_offset 1.5
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+
+# Each island holds one tie cell, which ties every input low, and the
+# logic's most used LVT gates and two plain flops. Islands stand on a grid
+# among the logic (flow/spares.tcl), and more are added until every point
+# of a sampling of the rows is within the aim of one. The rows are sampled
+# at half the gap between aim and limit, so any legal place of a cell is
+# within the limit, whatever repair adds.
+set spare_tie_cell    TIELOx1_ASAP7_75t_L
+set spare_cells {
+    INVx1_ASAP7_75t_L    2
+    NAND2x1_ASAP7_75t_L  2
+    NOR2x1_ASAP7_75t_L   2
+    AOI21x1_ASAP7_75t_L  1
+    OAI21x1_ASAP7_75t_L  1
+    XOR2x2_ASAP7_75t_L   1
+    BUFx2_ASAP7_75t_L    1
+    DFFHQNx1_ASAP7_75t_L 2
+}
+set spare_pitch       36.0
+set spare_min_cells   20
+set spare_aim         32.0
+set spare_distance    40.0
+set spare_max_added   100
+set spare_own_region  spine
+
+# Islands keep off the four rows along each die edge, where the pins'
+# first cells and their wires crowd. The burst slice's one router fault
+# lay beside an island in a mouth's edge row (runs record 025).
+set spare_edge_margin 1.08
+
+# ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------
 
+# Die and core in um, as frozen at base freeze. The rows, which make the
+# core, end 1.08 um below the slices.
+set check_die              {0.000 0.000 651.564 324.810}
+set check_core             {0.000 0.000 651.564 139.050}
 set check_ratio            2.0
 set check_sram_count       3
 set check_min_strip        10.0
-# The spine is sized by the outline, not by its logic: utilization is
-# reported without a limit.
-set check_utilization      {}
 set check_region_max       100.0
 set check_max_channel      12.0
 set check_top_layer        M7

@@ -57,6 +57,10 @@ if {[info exists port_flops]} {
     puts "figure place port_flops_at_pins $placed"
 }
 
+# Spare cell islands, fixed before the port stage so that its cells take
+# the free sites around them
+source $::env(FLOW_DIR)/spares.tcl
+
 # Port stage
 #
 # Each registered input's first flop stands at its pin behind hold cells,
@@ -266,6 +270,7 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+report_spares place
 
 estimate_parasitics -placement
 report_stage_timing place

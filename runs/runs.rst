@@ -64,6 +64,11 @@ Run   Level      Stage reached   WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um
 024d  burst      final           +19.4   0       +9.4     0         0    7,266 slice  1d2f634
 024   fse_slice  final           +18.7   0       +8.2     0         0    6,841        fecb89d
 024   burst      final           +17.4   0       +7.8     0         0    7,204 slice  fecb89d
+025   fse_slice  final           +35.7   0       +8.7     0         0    6,788        d35d74a
+025   fse_slice  sign-off        +39.1   n/a     +8.8     n/a       n/a  6,797        d35d74a
+025   burst      final           +40.1   0       +7.1     0         0    7,292 slice  d35d74a
+025   fse_top    final           -21.0   -118    +6.5     0         0    10,420       d35d74a
+025   burst      final           -35.2   -142    +5.5     0         0    10,467 top   d35d74a
 ====  =========  ==============  ======  ======  =======  ========  ===  ===========  ================
 
 Run 007 measured the static IR drop of the top with its bump feed and set

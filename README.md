@@ -29,7 +29,7 @@ changed register logic brought in by a functional ECO (runs records 018,
 **Release 1.0 is signed off.** All four levels gave SIGNOFF PASS with the
 release bars (`signoff run --release`) on the release build: fse_slice (29
 checks passed), fse_top (30), fse_slice_burst (30) and fse_top_burst (31).
-`signoff/pending` is empty. The burst top's earlier failures (slew at the
+`signoff/pending` was empty at the release. The burst top's earlier failures (slew at the
 burst slices' pins, hold on two scan hops and the port skew of a new
 register) were fixed in the ECO and its last repair (runs record 021).
 
@@ -108,6 +108,38 @@ Open items and known weaknesses:
   checks, the flat timing of both tops and the release bars, which `make
   signoff`, `make own-checks-burst` and `make release` run.
 
+## Work toward release 1.1
+
+Release 1.1 is the tapeout database. It adds spare cells for metal-only
+changes at every level of both revisions (specification, section 9.3):
+islands of a tie cell, ten LVT gates and two plain flops, placed after
+global placement so that every legal place of a standard cell lies within
+40 um of an island. Spare cells are counted apart from the standard cells,
+here and in the size report. The next table gives them for the levels laid
+out so far (runs record 025).
+
+| Level | Islands | Spare cells | Spare area | Largest distance, final |
+|---|---|---|---|---|
+| fse_slice | 20 | 260 | 30.6 um2 | 29.1 um |
+| fse_slice_burst | 20, on the base's sites | 260 | 30.6 um2 | 29.1 um |
+| fse_top | 107 | 1,391 | 163.8 um2 | 33.2 um |
+| fse_top_burst | 107, the base top's | 1,391 | 163.8 um2 | 33.2 um |
+
+Both slices with their spare cells pass their flow gates, and the slice
+passes its own checks and the sign-off checks that spare cells could
+touch. The burst top's ECO keeps the base top's spare cells unchanged.
+**Both tops with spare cells miss setup at SS**, the base top by 21.0 ps
+(52 ends, scan and record inputs) against +4.9 ps without them at the same
+thread count, and the burst top by 35.2 ps. Their flow gates pass only
+because `signoff/pending` lists the miss (`flow.fse_top.setup`); the cause
+is open.
+
+The outline stays as frozen at base freeze. The floorplan check now holds
+die and core to it exactly and reports the utilization instead of judging
+it: 58.7% on the slice, of which its spare cells take 0.26 points.
+`make handoff` also writes `build/<level>/spares.tsv`, the list of the
+level's spare cells for the metal-only changes.
+
 ## Building
 
 The project needs the `signoff` command, which is its sign-off, and the
@@ -118,7 +150,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | Command | What it does |
 |---|---|
 | `make ci` | the checks of every landing (the test command, run by `.ci/run`, 30 to 40 minutes on 15 cores) |
-| `make handoff LEVEL=fse_slice` | the slice from RTL to GDS and its views, in `build/fse_slice/` |
+| `make handoff LEVEL=fse_slice` | the slice from RTL to GDS, its views and its spare cell list, in `build/fse_slice/` |
 | `make handoff LEVEL=fse_top` | the top, after the slice |
 | `make flow` | both levels to GDS, each followed by the flow gate |
 | `make bumps` | the IR analysis of both levels and the top's bump file for sign-off |
