@@ -16,6 +16,11 @@ set block [ord::get_db_block]
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules -for_timing
 
+# The ports' reference register is picked again on the extracted wires.
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_false_path -from [get_ports $scan_enable]
+
 # New cells are placed with every other cell held, and only the nets whose
 # pins changed are routed again.
 proc place_new_cells {pattern} {

@@ -21,6 +21,11 @@ write_verilog -include_pwr_gnd $stage_dir/${level}_pg.v
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $stage_dir/$level.spef
 read_spef $stage_dir/$level.spef
+
+# The constraints pick the ports' reference register when they are read,
+# so they are read again on the extracted wires, as sign-off reads them.
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 write_sdc $stage_dir/$level.sdc
 
 # ----------------------------------------------------------------------------
