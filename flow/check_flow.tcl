@@ -204,6 +204,13 @@ if {$reached eq $last_stage} {
     set timing_source "estimated"
 }
 
+# The ports' reference register is picked again on these parasitics, as
+# the final stage and sign-off pick it.
+if {$::clock_tree_built} {
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+}
+
 # ----------------------------------------------------------------------------
 # Unconstrained endpoints
 # ----------------------------------------------------------------------------
