@@ -339,3 +339,22 @@ set ir_input_activity 0.5
 set eco_function_hold_margin 5.0
 set eco_slew_buffer          BUFx4_ASAP7_75t_L
 set eco_slew_rounds          2
+
+# The new clock pins' own branch (function_eco.tcl): a leaf of this kind
+# for each group of pins and a root of one of these kinds, fed from a net
+# of the tree within reach. The root's kinds, in both thresholds, span
+# about 85 to 160 ps from the root's input to the registers at SS in
+# steps of a few ps, so that with the choice of net the new registers'
+# mean can meet the top's within the tolerance. Each round after the
+# first routes the root's nets again.
+set eco_clock_group      8
+set eco_clock_leaf       BUFx4_ASAP7_75t_SL
+set eco_clock_reach      80.0
+set eco_clock_tolerance  3.0
+set eco_clock_rounds     4
+set eco_clock_root_cells {
+    BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL
+    HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL
+    BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+    HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+}

@@ -512,6 +512,239 @@ foreach name $new_insts {
 }
 
 # ----------------------------------------------------------------------------
+# Clock branch
+# ----------------------------------------------------------------------------
+
+# The edits hang every new clock pin on the neighbours' clock net, which
+# the tree builder never balanced for them. They get a branch of their
+# own instead: a leaf at the middle of each group of nearby pins and a
+# tuned root cell at the middle of the leaves, fed from the net of the
+# top's tree whose arrival, with the branch's own delay, brings the new
+# registers' mean at SS nearest the top's register mean.
+proc new_clock_pins {} {
+    if {![info exists ::neighbour_clock]} {
+        return {}
+    }
+    set net [lindex $::neighbour_clock 0]
+    set pins {}
+    foreach name $::new_insts {
+        set iterm [[find_inst $name] findITerm CLK]
+        if {$iterm ne "NULL" && [$iterm getNet] eq $net} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+proc sta_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# A net of the tree builder's own tree, reached from the clk port through
+# buffers alone. The flow's hand-built branches (clk_trunk*, clk_spine*,
+# clk_port*) and the gated subtrees feed nothing new.
+proc on_tree {net} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} {
+        return 0
+    }
+    while {$driver ne "NULL"} {
+        if {![regexp {^BUF} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] eq "clk"}]
+        }
+        set driver [driver_of $net]
+    }
+    return 0
+}
+
+# The tree's nets within reach of the root, each with its arrival at SS
+# at its load nearest the root, where the root's wire would join it.
+proc tree_candidates {root_inst} {
+    lassign [inst_center $root_inst] root_x root_y
+    set reach [um $::eco_clock_reach]
+    set candidates {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK" || ![on_tree $net]} {
+            continue
+        }
+        set nearest ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [string match ${::prefix}_clock_* [[$iterm getInst] getName]]} {
+                continue
+            }
+            lassign [iterm_center $iterm] x y
+            set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+            if {$distance <= $reach && ($nearest eq "" || $distance < $nearest_distance)} {
+                set nearest $iterm
+                set nearest_distance $distance
+            }
+        }
+        if {$nearest ne ""} {
+            lappend candidates [list $net [clock_pin_arrival [sta_pin $nearest] slow] $nearest_distance]
+        }
+    }
+    if {[llength $candidates] == 0} {
+        error "no net of the clock tree within $::eco_clock_reach um of the new clock pins"
+    }
+    return $candidates
+}
+
+# The net and root kind whose offset from the target comes nearest zero,
+# leaving out the pairs already tried, with a table of every candidate in
+# the branch's report.
+proc choose_source {candidates delays target report {tried {}}} {
+    puts $report [format "aim %.1f ps at SS" $target]
+    puts $report [format "%-24s %s" root "delay to the new registers' mean"]
+    dict for {master delay} $delays {
+        puts $report [format "%-24s %6.1f" $master $delay]
+    }
+    puts $report [format "%-28s %8s %8s %8s  %s" net arrival distance offset root]
+    set best ""
+    foreach candidate [lsort -real -index 1 $candidates] {
+        lassign $candidate net arrival distance
+        set nearest ""
+        dict for {master delay} $delays {
+            if {[dict exists $tried [list [$net getName] $master]]} {
+                continue
+            }
+            set error [expr {$arrival + $delay - $target}]
+            if {$nearest eq "" || abs($error) < abs([lindex $nearest 2])} {
+                set nearest [list $net $master $error]
+            }
+        }
+        if {$nearest eq ""} {
+            continue
+        }
+        puts $report [format "%-28s %8.1f %8.1f %8.1f  %s" [$net getName] $arrival [dbu_to_um $distance] \
+                          [lindex $nearest 2] [lindex $nearest 1]]
+        if {$best eq "" || abs([lindex $nearest 2]) < abs([lindex $best 2])} {
+            set best $nearest
+        }
+    }
+    puts $report ""
+    return $best
+}
+
+proc move_root {root net master} {
+    set iterm [[$::block findInst [get_full_name $root]] findITerm A]
+    lappend ::touched_nets [[$iterm getNet] getName] [$net getName]
+    $iterm disconnect
+    $iterm connect $net
+    replace_cell $root [lindex [get_lib_cells */$master] 0]
+}
+
+proc place_only {names} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $names [$inst getName]] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+proc branch_offset {pins corner} {
+    return [expr {[mean_pin_arrival $pins $corner] - [mean_clock_arrival clk $corner]}]
+}
+
+set clock_pins [new_clock_pins]
+if {[llength $clock_pins] > 0} {
+    set root_name ${prefix}_clock_root
+    set leaf_name ${prefix}_clock_leaf
+
+    # Leaves, by rows of pins
+    set order [lsort -real -index 2 [lmap iterm $clock_pins {concat [list $iterm] [iterm_center $iterm]}]]
+    set leaf_xs {}
+    set leaf_ys {}
+    for {set first 0} {$first < [llength $order]} {incr first $eco_clock_group} {
+        set group [lrange $order $first [expr {$first + $eco_clock_group - 1}]]
+        set x [dbu_to_um [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]]
+        set y [dbu_to_um [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]]
+        insert_buffer -buffer_cell $eco_clock_leaf -load_pins [lmap item $group {sta_pin [lindex $item 0]}] \
+            -location [list $x $y] -buffer_name $leaf_name -net_name $leaf_name
+        lappend leaf_xs $x
+        lappend leaf_ys $y
+    }
+    set root_x [expr {[tcl::mathop::+ {*}$leaf_xs] / [llength $leaf_xs]}]
+    set root_y [expr {[tcl::mathop::+ {*}$leaf_ys] / [llength $leaf_ys]}]
+    insert_buffer -buffer_cell [lindex $eco_clock_root_cells 0] \
+        -load_pins [get_pins -of_objects [get_cells $leaf_name*] -filter "direction == input"] \
+        -location [list $root_x $root_y] -buffer_name $root_name -net_name $root_name
+    set root [get_cells $root_name*]
+    set root_input [get_pins -of_objects $root -filter "direction == input"]
+    set branch_cells [concat [get_full_name $root] [lmap cell [get_cells $leaf_name*] {get_full_name $cell}]]
+    puts "figure function_eco clock_branch_leaves [llength $leaf_xs]"
+
+    # The branch's delay from the root's input to the new registers' mean,
+    # for each kind of root cell, on placement estimates.
+    set register_pins [lmap inst $new_registers {get_pins [$inst getName]/CLK}]
+    unset_dont_use [get_lib_cells $eco_clock_root_cells]
+    estimate_parasitics -placement
+    set delays {}
+    foreach master $eco_clock_root_cells {
+        replace_cell $root [lindex [get_lib_cells */$master] 0]
+        estimate_parasitics -placement
+        dict set delays $master [expr {[mean_pin_arrival $register_pins slow] - [clock_pin_arrival $root_input slow]}]
+    }
+
+    set branch_report [open $stage_dir/function_eco.clock_branch.rpt w]
+    puts $branch_report "placement estimates"
+    set best [choose_source [tree_candidates [$block findInst [get_full_name $root]]] $delays \
+                  [mean_clock_arrival clk slow] $branch_report]
+    lassign $best source_net root_master predicted
+    move_root $root $source_net $root_master
+    set_dont_touch [get_cells $branch_cells]
+    puts "figure function_eco clock_branch_estimated_offset_slow [format %.1f $predicted]"
+
+    # The branch's nets are clock nets with the tree's rule, and the new
+    # gates' outputs are clock nets like the base's gated nets, so that
+    # the router keeps all of them on the clock layers.
+    foreach name $branch_cells {
+        set net [output_net [$block findInst $name]]
+        $net setSigType CLOCK
+        $net setNonDefaultRule [$source_net getNonDefaultRule]
+        lappend touched_nets [$net getName]
+    }
+    foreach name $new_insts {
+        set inst [find_inst $name]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            [output_net $inst] setSigType CLOCK
+        }
+    }
+
+    place_only $branch_cells
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
@@ -624,6 +857,115 @@ global_connect
 check_placement
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+
+# ----------------------------------------------------------------------------
+# Clock branch on extracted wires
+# ----------------------------------------------------------------------------
+
+# The estimates read the branch about 10 ps off from the extracted wires,
+# and the root's wire slows the net that it joins by about as much, so the
+# choice is tried on the extracted wires. Each round measures the branch,
+# takes the miss of its prediction as the cost of joining another net,
+# and moves the root to the untried net and kind predicted nearest. The
+# best pair tried is kept.
+proc reroute_root {root net master round} {
+    set old [get_full_name [get_nets -of_objects [get_pins -of_objects $root -filter "direction == input"]]]
+    remove_fillers
+    unset_dont_touch $root
+    move_root $root $net $master
+    set_dont_touch $root
+    place_only [list [get_full_name $root]]
+    set nets [list $old [$net getName] [[output_net [$::block findInst [get_full_name $root]]] getName]]
+    global_route -start_incremental
+    foreach name $nets {
+        set wire [[$::block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::stage_dir/function_eco.clock_branch.drc.rpt -verbose 1
+    puts "figure function_eco clock_branch_violations_round_$round [detailed_route_num_drvs]"
+    filler_placement $::fill_cells
+    global_connect
+    check_placement
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+}
+
+if {[llength $clock_pins] > 0} {
+    set tried {}
+    for {set round 1} {$round <= $eco_clock_rounds} {incr round} {
+        set current [get_nets -of_objects $root_input]
+        set master [get_property [get_lib_cells -of_objects $root] name]
+        set measured [branch_offset $register_pins slow]
+        dict set tried [list [get_full_name $current] $master] $measured
+        puts "figure function_eco clock_branch_offset_round_$round [format %.1f $measured]"
+        if {abs($measured) <= $eco_clock_tolerance || $round == $eco_clock_rounds} {
+            break
+        }
+
+        # Other kinds on the same net differ by their delays alone.
+        set routed [expr {[mean_pin_arrival $register_pins slow] - [clock_pin_arrival $root_input slow]}]
+        set shift [expr {$routed - [dict get $delays $master]}]
+        set best ""
+        dict for {kind delay} $delays {
+            set error [expr {$measured + $delay - [dict get $delays $master]}]
+            if {![dict exists $tried [list [get_full_name $current] $kind]]
+                && ($best eq "" || abs($error) < abs([lindex $best 2]))} {
+                set best [list [$block findNet [get_full_name $current]] $kind $error]
+            }
+        }
+
+        set extracted {}
+        dict for {kind delay} $delays {
+            dict set extracted $kind [expr {$delay + $shift}]
+        }
+        set join [expr {$measured - $predicted}]
+        set others {}
+        foreach candidate [tree_candidates [$block findInst [get_full_name $root]]] {
+            if {[[lindex $candidate 0] getName] ne [get_full_name $current]} {
+                lappend others $candidate
+            }
+        }
+        puts $branch_report [format "extracted wires, round %d, joining cost %.1f ps" $round $join]
+        set other [choose_source $others $extracted [expr {[mean_clock_arrival clk slow] - $join}] \
+                       $branch_report $tried]
+        if {$other ne "" && ($best eq "" || abs([lindex $other 2]) < abs([lindex $best 2]))} {
+            set best $other
+        }
+        if {$best eq ""} {
+            break
+        }
+        lassign $best source_net root_master predicted
+        reroute_root $root $source_net $root_master $round
+    }
+
+    # Back to the best pair tried where the last missed by more
+    set kept [lindex [lsort -real -index 1 [lmap {pair miss} $tried {list $pair [expr {abs($miss)}]}]] 0 0]
+    lassign $kept kept_net kept_master
+    if {$kept_net ne [get_full_name [get_nets -of_objects $root_input]]
+        || $kept_master ne [get_property [get_lib_cells -of_objects $root] name]} {
+        reroute_root $root [$block findNet $kept_net] $kept_master back
+    }
+    close $branch_report
+    puts "figure function_eco clock_branch_source [get_full_name [get_nets -of_objects $root_input]]"
+    puts "figure function_eco clock_branch_root [get_property [get_lib_cells -of_objects $root] name]"
+}
+
 report_stage_timing function_eco
+
+# New registers against the top's register mean, on the extracted wires
+if {[llength $clock_pins] > 0} {
+    foreach corner {slow fast} {
+        set arrivals [lmap pin $register_pins {clock_pin_arrival $pin $corner}]
+        set offset($corner) [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [mean_clock_arrival clk $corner]}]
+        set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+        puts "figure function_eco new_register_mean_offset_$corner [format %.1f $offset($corner)]"
+        puts "figure function_eco new_register_spread_$corner [format %.1f $spread]"
+    }
+    if {abs($offset(slow)) > $eco_clock_tolerance} {
+        puts "miss function_eco new registers' mean [format %.1f $offset(slow)] ps from the top's at SS"
+    }
+}
 
 save_stage function_eco

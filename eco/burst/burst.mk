@@ -38,7 +38,7 @@ function_eco_INPUTS   := $(OUT)/synth/$(LEVEL).v $(ECO_BASE)/synth/$(LEVEL).v \
                          $(filter-out $(SRAM_LEF),$(MACRO_LEFS)) \
                          $(filter-out $(SRAM_LIB),$(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS))
 function_eco_SETTINGS := $(ECO_NEIGHBOURS)
-function_eco_SECTIONS := Kit Scan Routing Fill
+function_eco_SECTIONS := Kit Scan Routing Fill Functional_ECO
 
 $(eval $(call stamp_rule,function_eco))
 
