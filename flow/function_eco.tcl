@@ -862,12 +862,12 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_
 # Clock branch on extracted wires
 # ----------------------------------------------------------------------------
 
-# The estimates read the branch about 10 ps off from the extracted wires,
-# and the root's wire slows the net that it joins by about as much, so the
-# choice is tried on the extracted wires. Each round measures the branch,
-# takes the miss of its prediction as the cost of joining another net,
-# and moves the root to the untried net and kind predicted nearest. The
-# best pair tried is kept.
+# The choice on estimates missed by about 10 ps once extracted, and the
+# root's wire slows the net that it joins, which the candidates' arrivals
+# leave out. The choice is therefore tried on the extracted wires: each
+# round measures the branch, takes the miss of its prediction as the cost
+# of joining another net, and moves the root to the untried pair predicted
+# nearest. The best pair tried is kept.
 proc reroute_root {root net master round} {
     set old [get_full_name [get_nets -of_objects [get_pins -of_objects $root -filter "direction == input"]]]
     remove_fillers
