@@ -342,11 +342,10 @@ set eco_slew_rounds          2
 
 # The new clock pins' own branch (function_eco.tcl): a leaf of this kind
 # for each group of pins and a root of one of these kinds, fed from a net
-# of the tree within reach. The root's kinds, in both thresholds, span
-# about 85 to 160 ps from the root's input to the registers at SS in
-# steps of a few ps, so that with the choice of net the new registers'
-# mean can meet the top's within the tolerance. Each round after the
-# first routes the root's nets again.
+# of the tree within reach. With the root's kinds in both thresholds the
+# branch takes about 85 to 140 ps at SS from the root's input to the
+# registers, in steps of 1 to 13 ps, and the choice of net fills the
+# steps. Each round after the first routes the root's nets again.
 set eco_clock_group      8
 set eco_clock_leaf       BUFx4_ASAP7_75t_SL
 set eco_clock_reach      80.0
