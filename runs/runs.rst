@@ -52,6 +52,7 @@ Run   Level      Stage reached   WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um
 021   burst      final           +3.3    0       +5.3     0         0    10,127 top   309c49a
 021   fse_top    sign-off        +11.8   0       +5.7     0         0    10,079       65a783a
 021   burst      sign-off        +13.2   0       +5.7     0         0    10,128 top   55c51af
+024   burst      final           +3.3    0       +5.3     0         0    10,127 top   ad6eca8
 ====  =========  ==============  ======  ======  =======  ========  ===  ===========  ================
 
 Run 007 measured the static IR drop of the top with its bump feed and set
