@@ -13,10 +13,10 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second reading of the plan against the
 requirements added cases S1 to S3. A review of what landed after the first
 full pass added C1 to C7, and a review of the burst revision's
-specification against the requirements alone added B1 to B5. Each finding
-that held is listed in the next table with its failing case, its severity,
-the fix now in the specification or the flow and the test or run that
-covers it.
+specification against the requirements alone added B1 to B5. The review
+of release 1.0 added C8. Each finding that held is listed in the next
+table with its failing case, its severity, the fix now in the
+specification or the flow and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +277,16 @@ covers it.
        the measured one: 180,301 placed and 243,241 routed standard cells
        for the block (specification, section 1).
      - make size
+   * - C8
+     - The burst top's functional ECO hung its four new clock gates on an
+       existing leaf net (``clknet_leaf_39_clk``) that no step balanced
+       for them, so the 30 new registers came 10.9 ps after the top's
+       register mean at SS.
+     - minor
+     - The functional ECO gives the gates a branch of their own: a leaf at
+       the gates and a tuned root fed from the tree net that brings their
+       mean onto the top's at SS, tried again on the extracted wires. The
+       mean now lies 2.1 ps early at SS and 9.5 ps early at FF (runs,
+       "a clock branch for the burst top's registers", section 3).
+     - the functional ECO's new register offset at SS (a miss over 3 ps);
+       sign-off clocks check of the burst top
