@@ -75,10 +75,13 @@ section 1).
 
 Open items and known weaknesses:
 
-- The burst top's new registers and clock gates hang on an existing leaf
-  net of the clock tree, in front of the clock gate of `u_cfg_regs`, not on
-  a branch balanced by the tree builder. Their clock pins meet the clock
-  limits (runs record 021), but their skew is not balanced by design.
+- In release 1.0 the burst top's new registers and clock gates hang on an
+  existing leaf net of the clock tree, in front of the clock gate of
+  `u_cfg_regs`, 10.9 ps after the top's register mean at SS. The
+  functional ECO now gives them a branch of their own, balanced to that
+  mean at SS: 2.1 ps early at SS and 9.5 ps early at FF (runs, "a clock
+  branch for the burst top's registers"). The burst top has not been
+  signed off again with it.
 - The burst slice's new placement put some input ports' first cells far
   from their pins (89 um for `ctl_data[21]`), so its views load the top's
   nets up to 29 fF a pin. The top's ECO buffers the nets that its flow
