@@ -326,3 +326,16 @@ covers it.
        record 024).
      - the final stage's port path report; sign-off electrical, slack and
        clocks
+   * - D3
+     - The burst top's functional ECO hung its four new clock gates on an
+       existing leaf net (``clknet_leaf_39_clk``) that no step balanced
+       for them, so the 30 new registers came 10.9 ps after the top's
+       register mean at SS.
+     - minor
+     - The functional ECO gives the gates a branch of their own: a leaf at
+       the gates and a tuned root fed from the tree net that brings their
+       mean onto the top's at SS, tried again on the extracted wires. The
+       mean now lies 2.1 ps early at SS and 9.5 ps early at FF (runs,
+       "a clock branch for the burst top's registers", section 3).
+     - the functional ECO's new register offset at SS (a miss over 3 ps);
+       sign-off clocks check of the burst top

@@ -69,6 +69,7 @@ Run   Level      Stage reached   WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um
 025   burst      final           +40.1   0       +7.1     0         0    7,292 slice  d35d74a
 025   fse_top    final           -21.0   -118    +6.5     0         0    10,420       d35d74a
 025   burst      final           -35.2   -142    +5.5     0         0    10,467 top   d35d74a
+026   burst      final           +3.3    0       +5.3     0         0    10,127 top   ad6eca8
 ====  =========  ==============  ======  ======  =======  ========  ===  ===========  ================
 
 Run 007 measured the static IR drop of the top with its bump feed and set
