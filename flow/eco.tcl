@@ -320,6 +320,133 @@ if {[info exists port_flops]} {
 }
 
 # ----------------------------------------------------------------------------
+# Record input windows
+# ----------------------------------------------------------------------------
+
+# Each record input's window between setup at SS and hold at FF is 14 ps
+# or more wide on the extracted wires, but the ports' wires to their first
+# cells differ, so some ports sat at the setup end and others at the hold
+# end of it. Each port's buffer and hold cells take the threshold of each
+# (LVT or SLVT twin, same outline and pins, so no wire moves) that leaves
+# the larger of the two slacks' minimum.
+proc port_window {pin} {
+    set setup [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0]
+    set hold  [lindex [find_timing_paths -path_delay min -corner fast -to $pin] 0]
+    return [expr {min([get_property $setup slack], [get_property $hold slack])}]
+}
+
+proc port_trim {pins} {
+    set moved 0
+    set worst ""
+    foreach pin $pins {
+
+        # The port's buffer and the hold cells placed by design; cells
+        # that repair added stay as they are.
+        set cells {}
+        set net [get_nets -of_objects $pin]
+        for {set depth 0} {[llength [get_ports -quiet -of_objects $net]] == 0} {incr depth} {
+            set cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+            if {[llength $cell] != 1 || $depth >= 8} {
+                error "[get_full_name $pin]: no chain of buffers from a port"
+            }
+            set net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
+            if {[string match port_hold* [get_full_name $cell]]
+                || [llength [get_ports -quiet -of_objects $net]] > 0} {
+                lappend cells $cell
+            }
+        }
+        set masters [lmap cell $cells {get_property [get_lib_cells -of_objects $cell] name}]
+        set best_masters $masters
+        set best [port_window $pin]
+        for {set choice 0} {$choice < (1 << [llength $cells])} {incr choice} {
+            set trial {}
+            set bit 0
+            foreach master $masters {
+                regsub {_(L|SL)$} $master [expr {($choice >> $bit) & 1 ? "_L" : "_SL"}] twin
+                lappend trial $twin
+                incr bit
+            }
+            if {$trial eq $masters} {
+                continue
+            }
+            foreach cell $cells master $trial {
+                unset_dont_touch $cell
+                replace_cell $cell [lindex [get_lib_cells */$master] 0]
+            }
+            set window [port_window $pin]
+            if {$window > $best} {
+                set best $window
+                set best_masters $trial
+            }
+        }
+        foreach cell $cells master $best_masters {
+            replace_cell $cell [lindex [get_lib_cells */$master] 0]
+            set_dont_touch $cell
+        }
+        if {$best_masters ne $masters} {
+            incr moved
+        }
+        set worst [expr {$worst eq "" ? $best : min($worst, $best)}]
+    }
+    return [list $moved $worst]
+}
+
+# Worst setup at SS and hold at FF over the record input flops
+proc port_worst {pins} {
+    set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $pins] 0] slack]
+    set hold  [get_property [lindex [find_timing_paths -path_delay min -corner fast -to $pins] 0] slack]
+    return [list $setup $hold]
+}
+
+if {[info exists port_flops]} {
+    set pins [get_pins -hierarchical $port_flops/D]
+    lassign [port_worst $pins] setup hold
+    puts "figure eco port_window_setup_before [format %.1f $setup]"
+    puts "figure eco port_window_hold_before [format %.1f $hold]"
+    lassign [port_trim $pins] moved worst
+
+    # Where the ports still end at setup with hold to spare, or the other
+    # way round, the flops' branch moves as a whole: its delay buffers take
+    # the LVT twin, one at a time, while that raises the worse of the two.
+    set shifted 0
+    while 1 {
+        lassign [port_worst $pins] setup hold
+        set best [expr {min($setup, $hold)}]
+        set choice ""
+        foreach cell [get_cells {clk_port_delay* clk_port_fine*}] {
+            set master [get_property [get_lib_cells -of_objects $cell] name]
+            if {![regsub {_SL$} $master _L twin]} {
+                continue
+            }
+            unset_dont_touch $cell
+            replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+            lassign [port_worst $pins] trial_setup trial_hold
+            if {min($trial_setup, $trial_hold) > $best + 0.2} {
+                set best [expr {min($trial_setup, $trial_hold)}]
+                set choice $cell
+            }
+            replace_cell $cell [lindex [get_lib_cells */$master] 0]
+            set_dont_touch $cell
+        }
+        if {$choice eq ""} {
+            break
+        }
+        set master [get_property [get_lib_cells -of_objects $choice] name]
+        regsub {_SL$} $master _L twin
+        unset_dont_touch $choice
+        replace_cell $choice [lindex [get_lib_cells */$twin] 0]
+        set_dont_touch $choice
+        incr shifted
+        lassign [port_trim $pins] moved worst
+    }
+    lassign [port_worst $pins] setup hold
+    puts "figure eco port_window_branch_cells_shifted $shifted"
+    puts "figure eco port_window_ports_changed $moved"
+    puts "figure eco port_window_setup [format %.1f $setup]"
+    puts "figure eco port_window_hold [format %.1f $hold]"
+}
+
+# ----------------------------------------------------------------------------
 # Setup misses at the slow corner
 # ----------------------------------------------------------------------------
 
