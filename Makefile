@@ -556,6 +556,13 @@ hold-cells:
 	  --def $(BUILD)/fse_slice/final/final.def $(BUILD)/fse_top/final/final.def \
 	  | tee $(BUILD)/size/hold_cells.txt
 
+# Input pin capacitance of the slice's SS views, base against burst
+.PHONY: pin-caps
+
+pin-caps:
+	python3 $(FLOW_DIR)/report_pin_caps.py $(BUILD)/fse_slice/views/fse_slice_ss.lib \
+	  $(BURST_BUILD)/fse_slice/views/fse_slice_ss.lib
+
 # Workload power of each level by group, from the sign-off command's power
 # runs in POWER_SIGNOFF. A top's run takes each slice's power from that
 # slice's own run, so the slices' runs must be current first.
