@@ -94,13 +94,14 @@ to_ns = "workload_to_ns"
 # Goals
 # ----------------------------------------------------------------------------
 
-# The revision's own targets: about 64% of the area that the SRAMs leave
-# free, and the workload run's rate with bursts enabled
+# The revision's own target: the workload run's rate with bursts enabled.
+# Its utilization of the area that the SRAMs leave free is reported, not
+# held to a range: the 64% planned for it followed from the base's 59%,
+# and the scan chains restitched along the clock tree took their hold
+# cells out of both slices, so no cell is added to reach a figure.
 [[goal]]
 figure = "free_area_utilisation_pct"
 value  = "100 * cell_area_um2 / (core_area_um2 - macro_area_um2)"
-min    = 62.0
-max    = 66.0
 
 [[goal]]
 figure = "bench_slice_records_per_cycle"
