@@ -287,29 +287,6 @@ covers it.
        order, cut at leaf changes near an even split; 84 and 65 scan-only
        hold cells remain (runs record 022).
      - make hold-cells; scan shift on the routed netlists (in CI)
-   * - D5
-     - CI ran no early sign-off run of the burst levels and proved neither
-       burst level's last netlist.
-     - minor
-     - CI runs the early run of the burst slice's placement and the burst
-       top's ECO database, and proves both burst netlists.
-     - make ci
-   * - D6
-     - Each top's sign-off ran beside its slice's, whose run empties the
-       folder that the top reads its slices' power and verdict from; run
-       020 counted the burst slices at almost nothing.
-     - serious
-     - make signoff runs both slices first and the tops only after both
-       have passed, and logs each run's start and end.
-     - make signoff (signoff_times.txt)
-   * - D7
-     - Release 1.0's figures came from a build that was partly rebuilt at a
-       later commit, with the sign-off runs started by hand.
-     - serious
-     - make signoff RELEASE=1 applies the release bars in the same run that
-       builds every level from a clean checkout, after the record is
-       renewed in the working build.
-     - the release run of release 1.1
    * - D2
      - The slice's first cells stood far from its input pins, so its SS
        view gave 50 input pins more than 5 fF (24.6 fF on ``swp_now[9]``)
@@ -339,3 +316,35 @@ covers it.
        "a clock branch for the burst top's registers", section 3).
      - the functional ECO's new register offset at SS (a miss over 3 ps);
        sign-off clocks check of the burst top
+   * - D4
+     - The burst slice read 0.06 mW less workload power than the base with
+       602 more registers, since each level's power was the mean over its
+       whole bench run and the burst run lasted 2% longer.
+     - minor
+     - Both slice benches mark their full-load traffic, and every level's
+       power is read between those marks; over that window the burst
+       slice draws 0.8 mW more (runs record 023).
+     - sign-off power of all four levels; make power-groups
+   * - D5
+     - CI ran no early sign-off run of the burst levels and proved neither
+       burst level's last netlist.
+     - minor
+     - CI runs the early run of the burst slice's placement and the burst
+       top's ECO database, and proves both burst netlists.
+     - make ci
+   * - D6
+     - Each top's sign-off ran beside its slice's, whose run empties the
+       folder that the top reads its slices' power and verdict from; run
+       020 counted the burst slices at almost nothing.
+     - serious
+     - make signoff runs both slices first and the tops only after both
+       have passed, and logs each run's start and end.
+     - make signoff (signoff_times.txt)
+   * - D7
+     - Release 1.0's figures came from a build that was partly rebuilt at a
+       later commit, with the sign-off runs started by hand.
+     - serious
+     - make signoff RELEASE=1 applies the release bars in the same run that
+       builds every level from a clean checkout, after the record is
+       renewed in the working build.
+     - the release run of release 1.1
