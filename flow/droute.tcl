@@ -49,6 +49,40 @@ for {set call 1} {$call <= $route_more_calls && $violations > 0} {incr call} {
         break
     }
 }
+
+# Markers that further calls leave lie on nets that the router draws the
+# same way each time, such as a via pair 64 nm apart at the die's bottom
+# edge in a clean top build. Those nets take a rule of double spacing,
+# lose their wires and are routed afresh.
+set block [ord::get_db_block]
+if {$violations > 0} {
+    create_ndr -name route_repair -spacing {*2}
+}
+for {set call 1} {$call <= $route_more_calls && $violations > 0} {incr call} {
+    set report [open $stage_dir/droute.drc.rpt r]
+    set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $report]]]
+    close $report
+    set cleared 0
+    global_route -start_incremental
+    foreach name $names {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            if {[$net getNonDefaultRule] eq "NULL"} {
+                assign_ndr -ndr route_repair -net [$net getName]
+            }
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    global_route -end_incremental
+    puts "figure droute nets_rerouted_call_$call $cleared"
+    if {$cleared == 0} {
+        break
+    }
+    detailed_route -output_drc $stage_dir/droute.drc.rpt -verbose 1 -or_seed [expr {$call + $route_more_calls}]
+    set violations [detailed_route_num_drvs]
+    puts "figure droute violations_after_reroute_$call $violations"
+}
 puts "figure droute violations $violations"
 
 save_stage droute
