@@ -131,7 +131,9 @@ vars_sections = awk -v want='$(1)' 'BEGIN { n = split(want, list, " "); for (i =
 # Stages
 # ----------------------------------------------------------------------------
 
-synth_INPUTS        := $(RTL_FILES) $(SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk
+# The top is synthesized against its slices' timing view, whose content
+# counts as well as its name.
+synth_INPUTS        := $(RTL_FILES) $(SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $(MACRO_LIBS)
 synth_SETTINGS      := $(SYNTH_SETTINGS) $(BLACKBOXES) $(SLOW_LIBS) $(MACRO_LIBS)
 # A revision takes its pins from its base's DEF (PINS_DEF).
 PINS_DEF ?=
