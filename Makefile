@@ -744,6 +744,10 @@ ci-netlist:
 	$(call ci_step,equiv_fse_top_burst,$(MAKE) equiv LEVEL=fse_top THREADS=4 $(BURST_ARGS) \
 	  $(BURST_TOP_CHECK_ARGS))
 
+ci-summary:
+	@passed=$$(grep -c '^pass' $(CI_RESULTS)); failed=$$(grep -c '^fail' $(CI_RESULTS)); \
+	 echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+
 # Every level of both revisions from RTL to GDS, then the sign-off command
 # at each and the own checks of both revisions. Both slices run first, side
 # by side, and each top only after its slice has passed, since a top reads
