@@ -752,11 +752,13 @@ ci-summary:
 # at each and the own checks of both revisions. Both slices run first, side
 # by side, and each top only after its slice has passed, since a top reads
 # its slices' power and verdict from the slice's run, which empties its
-# folder when it starts. The tops then run side by side. The run writes
+# folder when it starts. The tops then run one after the other: two top
+# runs side by side beside CI outgrew the machine's 47 GB, and one top run
+# alone takes about an hour and a half with all cores. The run writes
 # the record (--record), or with RELEASE=1 applies the release bars
 # (--release), which compare each level with the committed record. Each
 # run's start and end go to signoff_times.txt.
-SIGNOFF_JOBS_TOP   ?= 6
+SIGNOFF_JOBS_TOP   ?= 12
 SIGNOFF_JOBS_SLICE ?= 6
 SIGNOFF_LEVELS     := fse_top fse_slice fse_top_burst fse_slice_burst
 SIGNOFF_MODE       := $(if $(RELEASE),--release,--record)
@@ -769,7 +771,8 @@ signoff:
 	$(MAKE) burst-flow
 	$(MAKE) bumps
 	$(MAKE) -j2 signoff-fse_slice signoff-fse_slice_burst
-	$(MAKE) -j2 signoff-fse_top signoff-fse_top_burst
+	$(MAKE) signoff-fse_top
+	$(MAKE) signoff-fse_top_burst
 	status=0; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-burst || status=1; \

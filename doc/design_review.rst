@@ -337,8 +337,9 @@ covers it.
        folder that the top reads its slices' power and verdict from; run
        020 counted the burst slices at almost nothing.
      - serious
-     - make signoff runs both slices first and the tops only after both
-       have passed, and logs each run's start and end.
+     - make signoff runs both slices first and the tops, one after the
+       other, only after both have passed, and logs each run's start and
+       end.
      - make signoff (signoff_times.txt)
    * - D7
      - Release 1.0's figures came from a build that was partly rebuilt at a
