@@ -70,6 +70,13 @@ Run   Level      Stage reached   WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um
 025   fse_top    final           -21.0   -118    +6.5     0         0    10,420       d35d74a
 025   burst      final           -35.2   -142    +5.5     0         0    10,467 top   d35d74a
 026   burst      final           +3.3    0       +5.3     0         0    10,127 top   ad6eca8
+027a  fse_slice  final           +3.9    0       +9.2     0         0    6,411        ff3271d
+027a  fse_slice  sign-off        +8.0    0       +8.5     0         0    6,420        ff3271d
+027b  fse_top    final           +10.4   0       +3.4     0         0    9,351        ff3271d
+027b  fse_top    sign-off        +11.4   0       +0.9     0         0    9,357        ff3271d
+027c  burst      final           +22.2   0       +8.7     0         0    6,810 slice  ff3271d
+027c  burst      sign-off        +26.5   0       +8.6     0         0    6,814 slice  ff3271d
+027d  burst      final           +10.9   0       +5.1     0         0    9,398 top    ff3271d
 ====  =========  ==============  ======  ======  =======  ========  ===  ===========  ================
 
 Run 007 measured the static IR drop of the top with its bump feed and set

@@ -1,33 +1,37 @@
 name,figure,value
 fse_slice,bench_cycles,12501
 fse_slice,bench_slice_records_per_cycle,1.0003
-fse_slice,cell_area_um2,6862.94
+fse_slice,bench_workload_from_ns,234.1
+fse_slice,bench_workload_to_ns,2455.6
+fse_slice,cell_area_um2,6419.71
 fse_slice,core_area_um2,28422.3
 fse_slice,die_area_um2,28422.3
 fse_slice,excepted_endpoints,0
 fse_slice,exceptions,3
-fse_slice,hold_slack_ns,0.007265
+fse_slice,hold_slack_ns,0.008454
 fse_slice,period_ns,0.74074
-fse_slice,power_mw,102.752
-fse_slice,setup_slack_ns,0.007764
+fse_slice,power_mw,123.156
+fse_slice,setup_slack_ns,0.007959
 fse_slice,synth_cells,31094
 fse_slice,timed_endpoints,46189
-fse_slice,wire_length_um,436493
+fse_slice,wire_length_um,438798
 fse_slice_burst,bench_cycles,12761
 fse_slice_burst,bench_slice_records_per_cycle,1.0003
-fse_slice_burst,cell_area_um2,7258.52
+fse_slice_burst,bench_workload_from_ns,238.5
+fse_slice_burst,bench_workload_to_ns,2460
+fse_slice_burst,cell_area_um2,6813.63
 fse_slice_burst,core_area_um2,28422.3
 fse_slice_burst,die_area_um2,28422.3
 fse_slice_burst,excepted_endpoints,0
 fse_slice_burst,exceptions,3
-fse_slice_burst,free_area_utilisation_pct,62.7439
-fse_slice_burst,hold_slack_ns,0.007353
+fse_slice_burst,free_area_utilisation_pct,58.8981
+fse_slice_burst,hold_slack_ns,0.008622
 fse_slice_burst,period_ns,0.74074
-fse_slice_burst,power_mw,102.689
-fse_slice_burst,setup_slack_ns,0.036389
+fse_slice_burst,power_mw,123.86
+fse_slice_burst,setup_slack_ns,0.026489
 fse_slice_burst,synth_cells,33296
 fse_slice_burst,timed_endpoints,48823
-fse_slice_burst,wire_length_um,455369
+fse_slice_burst,wire_length_um,457845
 fse_top,bench_cycles,13736
 fse_top,bench_export_vectors_per_cycle,0.3333
 fse_top,bench_random_max_backlog,5
@@ -35,19 +39,19 @@ fse_top,bench_random_records_per_cycle,3.5507
 fse_top,bench_records_per_cycle,4
 fse_top,bench_workload_from_ns,767.4
 fse_top,bench_workload_to_ns,2989.6
-fse_top,cell_area_um2,10079.3
+fse_top,cell_area_um2,9356.69
 fse_top,core_area_um2,90600
 fse_top,die_area_um2,211635
 fse_top,excepted_endpoints,308
 fse_top,exceptions,10
-fse_top,hold_slack_ns,0.005681
+fse_top,hold_slack_ns,0.000911
 fse_top,max_delays_ns,0.74074
 fse_top,period_ns,0.74074
-fse_top,power_mw,454.24
-fse_top,setup_slack_ns,0.011758
-fse_top,synth_cells,38325
+fse_top,power_mw,533.961
+fse_top,setup_slack_ns,0.011384
+fse_top,synth_cells,38327
 fse_top,timed_endpoints,63874
-fse_top,wire_length_um,735857
+fse_top,wire_length_um,725031
 fse_top_burst,bench_cycles,13790
 fse_top_burst,bench_export_vectors_per_cycle,0.3333
 fse_top_burst,bench_random_max_backlog,5

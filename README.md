@@ -11,13 +11,126 @@ hardened slice partitions (`fse_slice`) under a top level (`fse_top`), with
 
 ![Routed top level](doc/img/fse_top.png)
 
-The picture shows the routed top level of run 016 in `runs/`: the four
-slices in a row along the north edge with 11.988 um channels, and the spine
-below them with the record pins on the west edge, the distributor and
-links, and the vector buffer's three SRAMs at the east end beside the
-AXI4-Stream pins. The supply straps are left out of the drawing.
+The picture shows the routed top level of release 1.1's working build
+(runs record 027), drawn by `make pictures LEVEL=fse_top PICTURE_WIDTH=1200`:
+the four slices in a row along the north edge with 11.988 um channels, and
+the spine below them with the record pins on the west edge, the
+distributor and links, and the vector buffer's three SRAMs at the east end
+beside the AXI4-Stream pins. The magenta boxes are the spare cell islands.
+The supply straps are left out of the drawing. `doc/img/fse_slice.png`
+shows the slice the same way.
 
-## Status: release 1.0
+## Status: release 1.1 in progress
+
+Release 1.1 is the database that would go to tapeout. It keeps release
+1.0's RTL, outline and pins, and changes the layout of every level of both
+revisions. The changes have landed and every level passes its flow gate.
+The sign-off runs of the working build and the release run from a clean
+checkout, which decides release 1.1, are described below.
+
+**Release 1.1 is not signed off yet.** Its release run, `make signoff
+RELEASE=1` on a clean checkout of one commit with `build/` empty, has not
+been made. The record (`runs/signoff.csv`) was renewed on the working build
+for three levels, whose `--record` runs gave SIGNOFF PASS (runs record 027):
+
+| Level | Verdict | Setup at SS | Hold at FF | Power | IR drop | Coverage, lines and branches | Mutants caught |
+|---|---|---|---|---|---|---|---|
+| fse_slice | PASS, 28 checks | +8.0 ps | +8.5 ps | 123.2 mW | 0.515% | 100% and 98.1% | 96.7% and 95.0% |
+| fse_slice_burst | PASS, 29 checks | +26.5 ps | +8.6 ps | 123.9 mW | 0.451% | 100% and 98.3% | 96.7% and 95.0% |
+| fse_top | PASS, 29 checks | +11.4 ps | +0.9 ps | 534.0 mW | 1.041% | 100% and 99.3% | 93.3% and 95.0% |
+| fse_top_burst | not run to the end (memory); slack, electrical and clocks pass alone | +12.0 ps | +1.6 ps | | | | |
+
+Power is now read over the workload's full-load traffic, so it is higher
+than release 1.0's whole-run figures. The working build's layouts come
+from the flow of commit ff3271d, which later commits leave unchanged, and
+a clean-clone CI of that commit built the same final figures at all four
+levels and the same final DEFs at both tops (24 steps passed). The burst
+top's row of the record is still release 1.0's.
+
+The next table gives each change against release 1.0, both from layouts
+built at THREADS = 8 with `build/` empty (runs records 022 to 027).
+
+| Change | Figure | Release 1.0 | Release 1.1 working build |
+|---|---|---|---|
+| Scan chains restitched along the clock tree | hold cells serving only scan inputs: slice, top, burst slice, burst top | 6,882, 13,159, 6,863, 13,162 | 61, 131, 66, 131 |
+| | all hold cells, same levels | 10,398, 14,973, 10,405, 14,993 | 2,034, 1,302, 2,805, 1,308 |
+| | routed standard cells of the block | 243,241 | 198,904 |
+| Slice port stage at the pins | largest input pin in the SS view, base and burst | 24.57 and 23.71 fF | 2.61 and 2.44 fF |
+| | input pins over 5 fF, base and burst | 50 and 48 | 0 and 0 |
+| | largest difference at one pin between the revisions | 23.10 fF | 0.61 fF |
+| | repair hold cells on the slice's port paths | 436 | 8 |
+| | burst top's slew buffers on slice pins | 13 | 0 |
+| Burst top's new registers on a branch of their own | mean against the top's register mean, SS and FF (spread) | +10.9 ps (6.3), +5.5 ps (3.4) | +2.5 ps (3.5), -2.9 ps (2.2) |
+| Power read over the workload's full-load traffic | slice and burst slice | 102.75 and 102.69 mW (whole run) | 123.16 and 123.86 mW, over the full-load traffic |
+| Spare cell islands | islands and cells: slice, top (the burst levels keep the base's) | none | 20 and 260; 106 and 1,378 |
+| | largest distance from a standard cell to an island | n/a | 29.1 um slice, 33.1 um top (40 um allowed) |
+| | spare cell area: slice, top | n/a | 30.6 um2, 162.3 um2 |
+| Utilization of the frozen outline | slice and burst slice | 59.3% and 62.7% | 55.4% and 58.9% |
+
+The slice's utilization was 59.3% at base freeze (release 1.0), and the
+outline stays as frozen then. The floorplan check now holds die and core
+to that outline exactly and reports the utilization. The restitched
+chains took about 530 um2 of hold cells out of the slice, and the spare
+cells put 30.6 um2 back, so the slice now reads 55.4% and the burst slice
+58.9%, where 64% was planned for the burst revision. No cell was added to
+reach a figure. The burst slice's sign-off records its utilization
+instead of holding it to 62 to 66%.
+
+Power by group (clock tree, registers, combinational logic, hold cells,
+SRAMs, leakage) for all four levels of release 1.0 is in runs record 023,
+with the cause of the burst slice's low reading: a whole-run mean over a
+run 2% longer. Spare cells are counted apart from the standard cells in
+`make size`, and `make handoff` writes each level's spare cell list
+(`build/<level>/spares.tsv`) for the metal-only changes.
+
+`make signoff` now runs both slices' sign-off first, side by side, and the
+tops one after the other only after both slices have passed, since a top
+reads its slices' power and verdict from their runs, and two top runs side
+by side with CI beside them outgrew the machine's memory. `make signoff
+RELEASE=1` applies the release bars in the same run. CI adds the sign-off command's early run
+and the equivalence proof of both burst levels.
+
+Open items and known weaknesses of release 1.1:
+
+- The release run of release 1.1 from a clean checkout, and a whole
+  sign-off run of the burst top, are still to be made. The burst top's
+  `--record` run was killed by the kernel for memory beside the base top's
+  run and CI, after 12 checks had passed, and stopped a second time as the
+  machine reached 45 of its 47 GB.
+  The first run's 12 checks and a run of slack, electrical and clocks
+  alone (`--only`) passed: setup +12.0 ps at SS and hold +1.6 ps at FF.
+- The top's worst hold end at sign-off is an input of the vector buffer's
+  SRAM at +0.9 ps at FF, on the SRAM's typical-only timing view.
+- The burst top's new registers are balanced at SS. The feed that their
+  branch takes from the tree slows part of the existing tree by about
+  3 ps at SS (runs record 026).
+- The ECO judges the cones of more than 14 leaves unchanged on sampled
+  values only. The equivalence check of the burst top's final netlist is
+  what proves that none of them changed (runs record 019).
+- `make handoff` writes a SPEF for each corner, but all three hold one
+  extraction, since the kit has one set of extraction rules.
+- The top's equivalence check finds a fault in its output logic, but gave
+  no answer, and so failed, on a fault in a register's next-state logic
+  (runs record 013).
+- The sign-off command's mutant runs count the byte count's saturation as a
+  survivor, since it builds the bench with its own SRAM model; `make
+  saturation` shows that the test kills it. Two other survivors of the top
+  and two of the slice cannot be told from the design by any test (runs
+  records 010 and 015).
+- The spare islands' distance is judged at the place stage only; the
+  final figure is reported. The equivalence check drops the spare cells as
+  unobservable, so their tie connections are held only by the burst top's
+  ECO check and sign-off's structure check (runs record 025).
+- Results repeat exactly only from a clean build at a fixed thread count.
+- CI runs the sign-off command's lock, design and bench checks and the
+  early run of every level, both levels' flows to GDS with their flow
+  gates, and the equivalence proof of all four final netlists. It leaves
+  out the sign-off command's layout, timing, power, IR and DRC checks and
+  the coverage and mutant runs of the burst levels, the burst levels' other
+  own checks, the flat timing of both tops and the release bars, which
+  `make signoff` runs.
+
+## Release 1.0
 
 Release 1.0 delivers two revisions with one outline and one pin list: the
 base, and the burst revision, which adds burst statistics (specification,
@@ -73,75 +186,13 @@ equal the base's by the sign-off command's frozen check. The block holds
 180,301 placed and 243,241 routed standard cells in the base (specification,
 section 1).
 
-Open items and known weaknesses:
-
-- In release 1.0 the burst top's new registers and clock gates hang on an
-  existing leaf net of the clock tree, in front of the clock gate of
-  `u_cfg_regs`, 10.9 ps after the top's register mean at SS. The
-  functional ECO now gives them a branch of their own, balanced to that
-  mean at SS: 2.1 ps early at SS and 9.5 ps early at FF (runs, "a clock
-  branch for the burst top's registers"). The burst top has not been
-  signed off again with it.
-- The burst slice's new placement put some input ports' first cells far
-  from their pins (89 um for `ctl_data[21]`), so its views load the top's
-  nets up to 29 fF a pin. The top's ECO buffers the nets that its flow
-  reads over a limit; `u_slice0/ctl_data[22]` is left at 0.2363 ns against
-  0.2415 ns at SS (runs record 021).
-- The ECO judges the cones of more than 14 leaves unchanged on sampled
-  values only. The equivalence check of the burst top's final netlist is
-  what proves that none of them changed (runs record 019).
-- `make handoff` writes a SPEF for each corner, but all three hold one
-  extraction, since the kit has one set of extraction rules.
-- The top's equivalence check finds a fault in its output logic, but gave
-  no answer, and so failed, on a fault in a register's next-state logic
-  (runs record 013).
-- The sign-off command's mutant runs count the byte count's saturation as a
-  survivor, since it builds the bench with its own SRAM model; `make
-  saturation` shows that the test kills it. Two other survivors of the top
-  and two of the slice cannot be told from the design by any test (runs
-  records 010 and 015).
-- Results repeat exactly only from a clean build at a fixed thread count.
-  On the working build, whose base top came from an earlier synthesis, the
-  equivalence check of the base top's final netlist gave no answer; the
-  release build's passes.
-- CI runs the sign-off command's lock, design and bench checks of the burst
-  levels, and both burst flows to GDS with their flow gates. It leaves out
-  the sign-off command's layout, timing, power, IR and DRC checks and the
-  coverage and mutant runs of the burst levels, the burst levels' own
-  checks, the flat timing of both tops and the release bars, which `make
-  signoff`, `make own-checks-burst` and `make release` run.
-
-## Work toward release 1.1
-
-Release 1.1 is the tapeout database. It adds spare cells for metal-only
-changes at every level of both revisions (specification, section 9.3):
-islands of a tie cell, ten LVT gates and two plain flops, placed after
-global placement so that every legal place of a standard cell lies within
-40 um of an island. Spare cells are counted apart from the standard cells,
-here and in the size report. The next table gives them for the levels laid
-out so far (runs record 025).
-
-| Level | Islands | Spare cells | Spare area | Largest distance, final |
-|---|---|---|---|---|
-| fse_slice | 20 | 260 | 30.6 um2 | 29.1 um |
-| fse_slice_burst | 20, on the base's sites | 260 | 30.6 um2 | 29.1 um |
-| fse_top | 107 | 1,391 | 163.8 um2 | 33.2 um |
-| fse_top_burst | 107, the base top's | 1,391 | 163.8 um2 | 33.2 um |
-
-Both slices with their spare cells pass their flow gates, and the slice
-passes its own checks and the sign-off checks that spare cells could
-touch. The burst top's ECO keeps the base top's spare cells unchanged.
-**Both tops with spare cells miss setup at SS**, the base top by 21.0 ps
-(52 ends, scan and record inputs) against +4.9 ps without them at the same
-thread count, and the burst top by 35.2 ps. Their flow gates pass only
-because `signoff/pending` lists the miss (`flow.fse_top.setup`); the cause
-is open.
-
-The outline stays as frozen at base freeze. The floorplan check now holds
-die and core to it exactly and reports the utilization instead of judging
-it: 58.7% on the slice, of which its spare cells take 0.26 points.
-`make handoff` also writes `build/<level>/spares.tsv`, the list of the
-level's spare cells for the metal-only changes.
+Release 1.0 is commit 624267c, and `make signoff` and `make release` on a
+clean checkout of it rebuild and judge it as described above. Its known
+weaknesses that release 1.1 mends are the scan hold cells, the slice's
+input pins far from their first cells (up to 29 fF a pin at the burst
+top, where `u_slice0/ctl_data[22]` kept 5 ps of slew margin), the burst
+top's new registers on an existing leaf 10.9 ps after the register mean,
+and the whole-run power mean (runs records 021 to 026).
 
 ## Building
 
@@ -157,7 +208,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make handoff LEVEL=fse_top` | the top, after the slice |
 | `make flow` | both levels to GDS, each followed by the flow gate |
 | `make bumps` | the IR analysis of both levels and the top's bump file for sign-off |
-| `make signoff` | all four levels from a clean checkout to GDS, the burst ones included, then the sign-off command with `--record` at both slices side by side and at both tops after them, and the own checks of both revisions; `make signoff RELEASE=1` applies the release bars (`--release`) in place of writing the record |
+| `make signoff` | all four levels from a clean checkout to GDS, the burst ones included, then the sign-off command with `--record` at both slices side by side and at the two tops one after the other, and the own checks of both revisions; `make signoff RELEASE=1` applies the release bars (`--release`) in place of writing the record |
 | `make release` | the same as `make signoff RELEASE=1` |
 | `make own-checks` | the checks that the sign-off command doesn't make: four-state, byte-count saturation, equivalence, scan shift, SLVT share, clocks, the bank loop's reserve, flat timing and the size count |
 | `make burst-flow` | the burst sources from the patch, the burst slice placed anew in the base's floorplan, and the burst top by functional ECO on the routed base top, in `build/burst/` |
