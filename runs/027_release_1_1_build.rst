@@ -137,6 +137,7 @@ fse_slice_burst  SIGNOFF FAIL (goals), 28 pass   +26.5 ps  +8.6 ps   123.9 mW   
 fse_slice_burst  SIGNOFF PASS, 29 checks         +26.5 ps  +8.6 ps   123.9 mW   0.451%  12:53 to 13:08
 fse_top          SIGNOFF PASS, 29 checks         +11.4 ps  +0.9 ps   534.0 mW   1.041%  13:23 to 15:08
 fse_top_burst    killed for memory twice         n/a       n/a       n/a        n/a     13:31, 14:46
+fse_top_burst    SIGNOFF PASS, 30 checks         +12.0 ps  +1.6 ps   536.8 mW   1.046%  16:30 to 18:12
 ===============  ==============================  ========  ========  =========  ======  ==============
 
 The slices' coverage was 100% of lines and 98.1% (base) and 98.3% (burst)
@@ -158,10 +159,17 @@ tops one after the other.
 
 A run of the burst top's slack, electrical and clocks checks alone
 (``--only``, 14:56 to 15:43) passed all three: setup +12.0 ps at SS and
-hold +1.6 ps at FF. Its other checks after the first twelve (placement,
-macros, grid, routing, power, IR, DRC, LVS, corners, parasitics, SDC,
-constraints, exceptions, levels and goals) were not run on release 1.1's
-burst top.
+hold +1.6 ps at FF. Its whole ``--record`` run was then made alone on the same working build
+(16:30 to 18:12, 12 jobs, with the own checks of
+both revisions beside it for its first seven minutes) and gave SIGNOFF
+PASS with 30 checks: setup +12.0 ps at SS (``rec_data[332]`` into
+``gen_port[5].u_record_port.in_data_q[12]``), hold +1.6 ps at FF (an
+input of the vector buffer's SRAM, ``u_vector_buffer.u_sram2``, from
+``u_drain_merge.staging_q[328]``), 536.8 mW, IR drop 1.046%, coverage 100%
+of lines and 99.3% of branches, 93.3% and 95.0% of mutants caught and 0
+DRC and router violations. Its routing check ended last, 102 minutes
+into the run. The burst top's row of
+``runs/signoff.csv`` comes from this run.
 
 The burst slice's first run failed only its goal of 62 to 66% utilization
 of the area that the SRAMs leave free, at 58.9%. That goal now only
@@ -171,3 +179,28 @@ is not comparable with release 1.0's whole-run figures in
 ``runs/signoff.csv``, and the slices' record check, which compares a run
 with the committed record, failed on it in a run made before the record
 was renewed: 123.16 mW against 102.75 mW.
+
+5. Own checks of the working build
+==================================
+
+``make own-checks`` and ``make own-checks-burst`` ran on the working build
+at THREADS = 8 (16:33 to 16:40, beside the burst top's sign-off run), with
+the stages that an earlier call had already made left as they were. Every
+check passed. The next table gives their figures.
+
+=================================  ===========================  ===========================
+Check                              Base                         Burst
+=================================  ===========================  ===========================
+Four-state run, saturation run     pass, pass                   pass, pass
+Equivalence, slice                 synthesis and final pass     synthesis and final pass
+Equivalence, top                   synthesis and final pass     synthesis and final pass
+Scan shift, slice and top          pass, pass                   pass, pass
+SLVT share, slice and top          10.6%, 13.7%                 9.9%, 13.3%
+Clocks at SS and FF                pass                         pass
+Bank loop reserve                  84.6 ps worst (gen_bank[1])  not run (the burst spends it)
+Flat timing, func at SS            +10.4 ps setup, +17.9 hold   +10.9 ps setup, +18.2 hold
+Flat timing, func at FF            +3.4 ps hold                 +5.1 ps hold
+Flat timing, shift                 pass                         pass
+Size, block placed and routed      183,360 and 198,904          196,568 and 211,290
+=================================  ===========================  ===========================
+

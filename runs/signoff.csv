@@ -59,16 +59,16 @@ fse_top_burst,bench_random_records_per_cycle,3.5522
 fse_top_burst,bench_records_per_cycle,4
 fse_top_burst,bench_workload_from_ns,799.3
 fse_top_burst,bench_workload_to_ns,3021.5
-fse_top_burst,cell_area_um2,10127.6
+fse_top_burst,cell_area_um2,9403.58
 fse_top_burst,core_area_um2,90600
 fse_top_burst,die_area_um2,211635
 fse_top_burst,excepted_endpoints,308
 fse_top_burst,exceptions,10
-fse_top_burst,hold_slack_ns,0.005683
+fse_top_burst,hold_slack_ns,0.001597
 fse_top_burst,max_delays_ns,0.74074
 fse_top_burst,period_ns,0.74074
-fse_top_burst,power_mw,453.999
-fse_top_burst,setup_slack_ns,0.013219
-fse_top_burst,synth_cells,38284
+fse_top_burst,power_mw,536.81
+fse_top_burst,setup_slack_ns,0.011989
+fse_top_burst,synth_cells,38627
 fse_top_burst,timed_endpoints,63998
-fse_top_burst,wire_length_um,753755
+fse_top_burst,wire_length_um,744160

@@ -31,21 +31,21 @@ checkout, which decides release 1.1, are described below.
 **Release 1.1 is not signed off yet.** Its release run, `make signoff
 RELEASE=1` on a clean checkout of one commit with `build/` empty, has not
 been made. The record (`runs/signoff.csv`) was renewed on the working build
-for three levels, whose `--record` runs gave SIGNOFF PASS (runs record 027):
+at all four levels, whose `--record` runs gave SIGNOFF PASS (runs record 027):
 
 | Level | Verdict | Setup at SS | Hold at FF | Power | IR drop | Coverage, lines and branches | Mutants caught |
 |---|---|---|---|---|---|---|---|
 | fse_slice | PASS, 28 checks | +8.0 ps | +8.5 ps | 123.2 mW | 0.515% | 100% and 98.1% | 96.7% and 95.0% |
 | fse_slice_burst | PASS, 29 checks | +26.5 ps | +8.6 ps | 123.9 mW | 0.451% | 100% and 98.3% | 96.7% and 95.0% |
 | fse_top | PASS, 29 checks | +11.4 ps | +0.9 ps | 534.0 mW | 1.041% | 100% and 99.3% | 93.3% and 95.0% |
-| fse_top_burst | not run to the end (memory); slack, electrical and clocks pass alone | +12.0 ps | +1.6 ps | | | | |
+| fse_top_burst | PASS, 30 checks | +12.0 ps | +1.6 ps | 536.8 mW | 1.046% | 100% and 99.3% | 93.3% and 95.0% |
 
 Power is now read over the workload's full-load traffic, so it is higher
 than release 1.0's whole-run figures. The working build's layouts come
 from the flow of commit ff3271d, which later commits leave unchanged, and
 a clean-clone CI of that commit built the same final figures at all four
-levels and the same final DEFs at both tops (24 steps passed). The burst
-top's row of the record is still release 1.0's.
+levels and the same final DEFs at both tops (24 steps passed). Every own
+check of both revisions passed on the working build (runs record 027).
 
 The next table gives each change against release 1.0, both from layouts
 built at THREADS = 8 with `build/` empty (runs records 022 to 027).
@@ -92,15 +92,13 @@ and the equivalence proof of both burst levels.
 
 Open items and known weaknesses of release 1.1:
 
-- The release run of release 1.1 from a clean checkout, and a whole
-  sign-off run of the burst top, are still to be made. The burst top's
-  `--record` run was killed by the kernel for memory beside the base top's
-  run and CI, after 12 checks had passed, and stopped a second time as the
-  machine reached 45 of its 47 GB.
-  The first run's 12 checks and a run of slack, electrical and clocks
-  alone (`--only`) passed: setup +12.0 ps at SS and hold +1.6 ps at FF.
-- The top's worst hold end at sign-off is an input of the vector buffer's
-  SRAM at +0.9 ps at FF, on the SRAM's typical-only timing view.
+- The release run of release 1.1 from a clean checkout is still to be
+  made. Each top's sign-off run takes 100 to 105 minutes alone, most of it
+  in the routing check, and two side by side outgrow the machine's memory,
+  so the release run takes about four and a half hours.
+- Both tops' worst hold end at sign-off is an input of the vector buffer's
+  SRAM, at +0.9 ps (base) and +1.6 ps (burst) at FF, on the SRAM's
+  typical-only timing view.
 - The burst top's new registers are balanced at SS. The feed that their
   branch takes from the tree slows part of the existing tree by about
   3 ps at SS (runs record 026).
