@@ -77,6 +77,11 @@ Run   Level      Stage reached   WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um
 027c  burst      final           +22.2   0       +8.7     0         0    6,810 slice  ff3271d
 027c  burst      sign-off        +26.5   0       +8.6     0         0    6,814 slice  ff3271d
 027d  burst      final           +10.9   0       +5.1     0         0    9,398 top    ff3271d
+027d  burst      sign-off        +12.0   0       +1.6     0         0    9,404 top    ff3271d
+028   fse_slice  sign-off        +8.0    0       +8.5     0         0    6,420        34353d3
+028   fse_top    sign-off        +11.4   0       +0.9     0         0    9,357        34353d3
+028   burst      sign-off        +26.5   0       +8.6     0         0    6,814 slice  34353d3
+028   burst      sign-off        +12.0   0       +1.6     0         0    9,404 top    34353d3
 ====  =========  ==============  ======  ======  =======  ========  ===  ===========  ================
 
 Run 007 measured the static IR drop of the top with its bump feed and set
@@ -86,6 +91,8 @@ carry no layout figures of their own.
 Run 023 split the workload power of all four levels into groups on release
 1.0's layouts, and has no layout figures either.
 
-``runs/signoff/`` holds a short excerpt of each level's release run on the
-release build of runs records 020 and 021 (verdict, checks and main
-figures), written by ``runs/excerpt.py`` from the run's report.
+``runs/signoff/`` holds a short excerpt of each level's run in the release
+run of release 1.1 (runs record 028: verdict, checks and main figures),
+written by ``runs/excerpt.py`` from the run's report. Release 1.0's
+excerpts (runs records 020 and 021) are in that folder's history at commit
+624267c.

@@ -11,8 +11,9 @@ hardened slice partitions (`fse_slice`) under a top level (`fse_top`), with
 
 ![Routed top level](doc/img/fse_top.png)
 
-The picture shows the routed top level of release 1.1's working build
-(runs record 027), drawn by `make pictures LEVEL=fse_top PICTURE_WIDTH=1200`:
+The picture shows the routed top level of release 1.1, from the working
+build (runs record 027) whose final DEFs the release run rebuilt byte for
+byte (runs record 028), drawn by `make pictures LEVEL=fse_top PICTURE_WIDTH=1200`:
 the four slices in a row along the north edge with 11.988 um channels, and
 the spine below them with the record pins on the west edge, the
 distributor and links, and the vector buffer's three SRAMs at the east end
@@ -20,35 +21,64 @@ beside the AXI4-Stream pins. The magenta boxes are the spare cell islands.
 The supply straps are left out of the drawing. `doc/img/fse_slice.png`
 shows the slice the same way.
 
-## Status: release 1.1 in progress
+## Release 1.1
 
 Release 1.1 is the database that would go to tapeout. It keeps release
 1.0's RTL, outline and pins, and changes the layout of every level of both
-revisions. The changes have landed and every level passes its flow gate.
-The sign-off runs of the working build and the release run from a clean
-checkout, which decides release 1.1, are described below.
+revisions: the scan chains are restitched along the clock tree, the slice
+has a port stage at its pins, every level has spare cell islands, the burst
+top's new registers have a clock branch of their own, and power is read
+over the workload's full-load traffic (runs records 022 to 028).
 
-**Release 1.1 is not signed off yet.** Its release run, `make signoff
-RELEASE=1` on a clean checkout of one commit with `build/` empty, has not
-been made. The record (`runs/signoff.csv`) was renewed on the working build
-at all four levels, whose `--record` runs gave SIGNOFF PASS (runs record 027):
+**Release 1.1 is signed off.** `make signoff RELEASE=1 THREADS=8` ran on a
+clean checkout of commit 34353d3 with `build/` empty, from 18:23:12 to 22:01:25
+UTC (3 hours 38 minutes), with no step by hand: all four levels to GDS in 17
+minutes, both slices' sign-off side by side, the two tops' one after the
+other, then the own checks of both revisions. Every level gave SIGNOFF
+PASS with the release bars, which compare its figures with
+`runs/signoff.csv`, and `signoff/pending` was empty. Every own check
+passed. The four final DEFs equal those of the working build (runs record
+027) byte for byte. Runs record 028 gives each level's sign-off lines and
+run time, and `runs/signoff/` holds excerpts of the four reports.
 
-| Level | Verdict | Setup at SS | Hold at FF | Power | IR drop | Coverage, lines and branches | Mutants caught |
-|---|---|---|---|---|---|---|---|
-| fse_slice | PASS, 28 checks | +8.0 ps | +8.5 ps | 123.2 mW | 0.515% | 100% and 98.1% | 96.7% and 95.0% |
-| fse_slice_burst | PASS, 29 checks | +26.5 ps | +8.6 ps | 123.9 mW | 0.451% | 100% and 98.3% | 96.7% and 95.0% |
-| fse_top | PASS, 29 checks | +11.4 ps | +0.9 ps | 534.0 mW | 1.041% | 100% and 99.3% | 93.3% and 95.0% |
-| fse_top_burst | PASS, 30 checks | +12.0 ps | +1.6 ps | 536.8 mW | 1.046% | 100% and 99.3% | 93.3% and 95.0% |
+The next table gives the targets against the release run's figures.
+Figures marked as an own check come from that run's own checks.
 
-Power is now read over the workload's full-load traffic, so it is higher
-than release 1.0's whole-run figures. The working build's layouts come
-from the flow of commit ff3271d, which later commits leave unchanged, and
-a clean-clone CI of that commit built the same final figures at all four
-levels and the same final DEFs at both tops (24 steps passed). Every own
-check of both revisions passed on the working build (runs record 027).
+| Target | Specification | fse_slice | fse_top | fse_slice_burst | fse_top_burst |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | release PASS, 29 checks | release PASS, 30 checks | release PASS, 30 checks | release PASS, 31 checks |
+| Core clock, setup at SS | 740.74 ps, slack >= 0 | +8.0 ps | +11.4 ps | +26.5 ps | +12.0 ps |
+| Hold at FF | slack >= 0 | +8.5 ps | +0.9 ps | +8.6 ps | +1.6 ps |
+| Records a cycle, workload run | >= 4.0 | 1.0003 for one slice | 4.0 (bench) | 1.0003 for one slice | 4.0 (bench) |
+| Partition utilization | 59% base, near 64% burst | 55.4% | n/a | 58.9% | n/a |
+| Die area (goal) | 28,380 to 28,480 um2; top at most 213,000 um2 | 28,422 um2 | 211,635 um2 | 28,422 um2 | 211,635 um2 |
+| Static IR drop a rail | 0.8% slice, 2.2% top | 0.515% | 1.041% | 0.451% | 1.046% |
+| Power, full-load traffic | | 123.2 mW | 534.0 mW | 123.9 mW | 536.8 mW |
+| Bank loop reserve at SS | >= 80 ps in the base | 84.6 ps (own check) | n/a | spent by the burst logic | n/a |
+| SLVT share of cells | <= 35% | 10.6% (own check) | 13.7% (own check) | 9.9% (own check) | 13.3% (own check) |
+| Router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| Line and branch coverage | 90% | 100% and 98.1% | 100% and 99.3% | 100% and 98.3% | 100% and 99.3% |
+| Mutants caught | 85% and 70% | 96.7% and 95.0% | 93.3% and 95.0% | 96.7% and 95.0% | 93.3% and 95.0% |
+| Equivalence of the final netlist | proven | pass (own check) | pass (own check) | pass (own check) | pass (own check) |
+| Channels between slices | at most 12 um | n/a | 11.988 um each | n/a | 11.988 um each |
+| Flat timing across the levels | slack >= 0 | n/a | +10.4 ps setup, +3.4 ps hold (own check) | n/a | +10.9 ps setup, +5.1 ps hold (own check) |
+| Spare cells | an island within 40 um of every cell (section 9.3) | 20 islands, 260 cells, 29.1 um | 106 islands, 1,378 cells, 33.1 um | as the base | as the base |
+
+The partition utilization of the specification describes release 1.0's
+cells: 59.3% in the base and 62.7% in the burst revision. The outline is
+the one frozen at base freeze, and release 1.1 takes out the hold cells
+that the scan chains needed, about 530 um2 a slice, so the slice reads
+55.4% and the burst slice 58.9%. No cell was added to reach a figure, and
+the burst slice's sign-off records its utilization instead of holding it
+to 62 to 66%.
+
+Power is read over the workload's full-load traffic, so it is higher than
+release 1.0's whole-run figures. The block holds 183,360 placed and
+198,904 routed standard cells in the base, and 2,418 spare cells.
 
 The next table gives each change against release 1.0, both from layouts
-built at THREADS = 8 with `build/` empty (runs records 022 to 027).
+built at THREADS = 8 with `build/` empty (runs records 022 to 027); the
+release run rebuilt the same layouts.
 
 | Change | Figure | Release 1.0 | Release 1.1 working build |
 |---|---|---|---|
@@ -67,15 +97,6 @@ built at THREADS = 8 with `build/` empty (runs records 022 to 027).
 | | spare cell area: slice, top | n/a | 30.6 um2, 162.3 um2 |
 | Utilization of the frozen outline | slice and burst slice | 59.3% and 62.7% | 55.4% and 58.9% |
 
-The slice's utilization was 59.3% at base freeze (release 1.0), and the
-outline stays as frozen then. The floorplan check now holds die and core
-to that outline exactly and reports the utilization. The restitched
-chains took about 530 um2 of hold cells out of the slice, and the spare
-cells put 30.6 um2 back, so the slice now reads 55.4% and the burst slice
-58.9%, where 64% was planned for the burst revision. No cell was added to
-reach a figure. The burst slice's sign-off records its utilization
-instead of holding it to 62 to 66%.
-
 Power by group (clock tree, registers, combinational logic, hold cells,
 SRAMs, leakage) for all four levels of release 1.0 is in runs record 023,
 with the cause of the burst slice's low reading: a whole-run mean over a
@@ -83,7 +104,7 @@ run 2% longer. Spare cells are counted apart from the standard cells in
 `make size`, and `make handoff` writes each level's spare cell list
 (`build/<level>/spares.tsv`) for the metal-only changes.
 
-`make signoff` now runs both slices' sign-off first, side by side, and the
+`make signoff` runs both slices' sign-off first, side by side, and the
 tops one after the other only after both slices have passed, since a top
 reads its slices' power and verdict from their runs, and two top runs side
 by side with CI beside them outgrew the machine's memory. `make signoff
@@ -92,10 +113,9 @@ and the equivalence proof of both burst levels.
 
 Open items and known weaknesses of release 1.1:
 
-- The release run of release 1.1 from a clean checkout is still to be
-  made. Each top's sign-off run takes 100 to 105 minutes alone, most of it
-  in the routing check, and two side by side outgrow the machine's memory,
-  so the release run takes about four and a half hours.
+- A release run takes about four hours: each top's sign-off run takes 90
+  to 100 minutes alone, most of it in the routing check, and two side by
+  side outgrow the machine's memory.
 - Both tops' worst hold end at sign-off is an input of the vector buffer's
   SRAM, at +0.9 ps (base) and +1.6 ps (burst) at FF, on the SRAM's
   typical-only timing view.
@@ -146,7 +166,7 @@ register) were fixed in the ECO and its last repair (runs record 021).
 
 Every own check passed on both revisions (runs records 020 and 021).
 
-Excerpts of the four release runs' reports are in `runs/signoff/`.
+Excerpts of the four release runs' reports are in `runs/signoff/` at commit 624267c.
 
 The next table gives the targets against the sign-off command's figures.
 The release build is `make signoff` on a clean checkout of commit 65a783a,
@@ -207,7 +227,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make flow` | both levels to GDS, each followed by the flow gate |
 | `make bumps` | the IR analysis of both levels and the top's bump file for sign-off |
 | `make signoff` | all four levels from a clean checkout to GDS, the burst ones included, then the sign-off command with `--record` at both slices side by side and at the two tops one after the other, and the own checks of both revisions; `make signoff RELEASE=1` applies the release bars (`--release`) in place of writing the record |
-| `make release` | the same as `make signoff RELEASE=1` |
+| `make release` | the same as `make signoff RELEASE=1`; the release run of release 1.1 was `make signoff RELEASE=1 THREADS=8` |
 | `make own-checks` | the checks that the sign-off command doesn't make: four-state, byte-count saturation, equivalence, scan shift, SLVT share, clocks, the bank loop's reserve, flat timing and the size count |
 | `make burst-flow` | the burst sources from the patch, the burst slice placed anew in the base's floorplan, and the burst top by functional ECO on the routed base top, in `build/burst/` |
 | `make own-checks-burst` | the own checks of the burst levels, from the patched sources and `build/burst/` |
