@@ -113,8 +113,8 @@ and the equivalence proof of both burst levels.
 
 Open items and known weaknesses of release 1.1:
 
-- A release run takes about four hours: each top's sign-off run takes 90
-  to 100 minutes alone, most of it in the routing check, and two side by
+- A release run takes three and a half to four hours (3 h 38 min for
+  release 1.1): each top's sign-off run takes 90 to 100 minutes alone, most of it in the routing check, and two side by
   side outgrow the machine's memory.
 - Both tops' worst hold end at sign-off is an input of the vector buffer's
   SRAM, at +0.9 ps (base) and +1.6 ps (burst) at FF, on the SRAM's
