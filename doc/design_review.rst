@@ -14,7 +14,8 @@ working concrete cases through it. A second reading of the plan against the
 requirements added cases S1 to S3. A review of what landed after the first
 full pass added C1 to C7, and a review of the burst revision's
 specification against the requirements alone added B1 to B5. A reading of
-release 1.0 as a hand-off added D1 to D7. Each finding
+release 1.0 as a hand-off added D1 to D7, and the metal change of the base
+top added M1 to M4. Each finding
 that held is listed in the next table with its failing case, its severity,
 the fix now in the specification or the flow and the test or run that
 covers it.
@@ -349,3 +350,42 @@ covers it.
        builds every level from a clean checkout, after the record is
        renewed in the working build.
      - the release run of release 1.1
+   * - M1
+     - The spare flop of the metal change has no SI pin, so its scan input
+       comes through a non-inverting mux of spare gates selected by
+       ``scan_en``. The floorplan check traced chains through buffers,
+       inverters and hold cells to SI pins only, so it would end the chain
+       at the mux.
+     - serious
+     - The edit writes the changed chain list, and the scan check and the
+       scan shift simulation of the metal level follow the chain through
+       the mux.
+     - scan check and scan shift simulation on the metal top's final
+       netlist; the check fails on a netlist with the mux's select swapped
+   * - M2
+     - A flag flop set from VECTOR_LEVEL loads one edge after the level
+       reaches 256, so a read whose data is loaded in that first cycle
+       returns a level of 256 with VECTOR_FULL clear.
+     - minor
+     - Bit 3 reads the flag ORed with bit 8 of the level (specification,
+       section 3.5).
+     - bench run registers: a read and a clearing write swept over the
+       first cycle at 256
+   * - M3
+     - ``cfg_rst_n`` alone can clear VECTOR_FULL. A clearing write that the
+       core took just before ``cfg_rst_n`` asserts completes without an
+       acknowledge, and a repeat after the reset erases a set that came in
+       between.
+     - minor
+     - Such a write may or may not take effect, which the specification
+       states (section 3.5) and the interface's collision table gives a row
+       (section 4.3). The master reads STATUS before it repeats a clearing
+       write.
+     - bench run registers: ``cfg_rst_n`` asserted in each cycle of a
+       clearing write
+   * - M4
+     - Spare cells used by the metal change stayed listed as free.
+     - minor
+     - The metal level's spare list leaves out the used cells and lists them
+       apart, and the size report counts them apart.
+     - spare list and size report of the metal level

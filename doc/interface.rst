@@ -138,12 +138,14 @@ The registers are listed in the next table.
 =======  ==================  ====  ============  =====================================
 Addr     Name                Kind  Reset         Content
 =======  ==================  ====  ============  =====================================
-0x00     ID                  RO    0x46534501    block and revision (burst: 0x46534502)
+0x00     ID                  RO    0x46534511    block and revision (base before its metal
+                                                 change: 0x46534501, burst: 0x46534502)
 0x01     CONTROL             RW    0x000001FF    [7:0] PORT_ENABLE, [8] SWEEP_ENABLE,
                                                  [9] FLUSH (write 1: start a pass;
                                                  reads 1 while the pass runs)
 0x02     STATUS              RO    0             [0] INIT_DONE, [1] NOW_LOADED,
-                                                 [2] FLUSH_BUSY, [16:8] VECTOR_LEVEL
+                                                 [2] FLUSH_BUSY, [3] VECTOR_FULL (write
+                                                 1: clear), [16:8] VECTOR_LEVEL
 0x03     NS_PER_CYCLE        RW    0x00BD9C54    ns a cycle, 8 integer, 24 fraction bits
 0x04     TIMEOUT_NS          RW    0x05F5E100    [29:0] timeout, ns (100 ms)
 0x05     SWEEP_INTERVAL      RW    0x00000400    [23:0] cycles between requests to each
@@ -166,6 +168,24 @@ value. In the burst revision a write to BURST_GAP_NS reaches the slices in
 the same way, and a record uses the value that its slice holds when the
 bank pipeline's U stage works on the record (specification, section 12.3).
 
+VECTOR_FULL is a change of the base revision, made in metal, and the ID
+tells the revisions apart as the next table shows.
+
+=================================  ==========  ===========
+Revision                           ID          VECTOR_FULL
+=================================  ==========  ===========
+Base, before the metal change      0x46534501  reads 0
+Base, after the metal change       0x46534511  as below
+Burst                              0x46534502  reads 0
+=================================  ==========  ===========
+
+VECTOR_FULL reads 1 from the first cycle in which VECTOR_LEVEL is 256 until
+a write to STATUS with bit 3 at 1 or a core reset clears it, whatever the
+level has done in between. An access whose read data is taken in the first
+cycle at 256 already returns it set. A read clears nothing, the other STATUS
+bits ignore writes, and a write returns the new value, as for every
+register.
+
 4.3 Collisions
 --------------
 
@@ -178,6 +198,15 @@ traffic                                        issued after it reaches the unit.
 Write of FLUSH = 1 during a flush pass         No effect.
 Read of a counter while it counts              Returns the value before or after the cycle's
                                                count. The order is free.
+Write of VECTOR_FULL = 1 that meets a cycle    VECTOR_FULL stays set, and the write returns it
+at VECTOR_LEVEL 256                            set. The master clears it again once the level
+                                               has fallen.
+Write of VECTOR_FULL = 1 cut off by            If the core had taken the write, it may or may
+``cfg_rst_n``                                  not take effect, and it is not acknowledged. A
+                                               write whose request no ``cfg_clk`` edge sampled
+                                               has no effect. The master reads STATUS after the
+                                               reset before it repeats the write, so that a
+                                               level of 256 reached in between is not lost.
 =============================================  ==================================================
 
 5. Resets
@@ -198,7 +227,9 @@ Port                    ``rst_n`` asserted (core reset)                     ``cf
                         after initialisation.                               the access it holds without acknowledging it.
                                                                             The master may start a new access once the
                                                                             reset has ended.
-Registers               Reset values.                                       Unchanged.
+Registers               Reset values, VECTOR_FULL clear.                    Unchanged, VECTOR_FULL included. A clearing
+                                                                            write that the core had taken may or may not
+                                                                            take effect (section 4.3).
 ======================  ==================================================  ==================================================
 
 ``cfg_ack`` is the acknowledge register gated by both resets, so it falls as

@@ -282,6 +282,20 @@ planned clocks give five. Slice registers are
 written over the ``ctl_`` bus, which broadcasts each write of TIMEOUT_NS and
 BURST_GAP_NS to the four slices.
 
+The base revision's metal change adds STATUS.VECTOR_FULL and moves the ID
+from 0x46534501 to 0x46534511. The burst revision does not take the change,
+reads the bit as 0 and keeps its ID of 0x46534502. A flag register in the
+register file, reset by ``rst_n``, loads 1 at the end of every cycle in which
+the vector buffer's level is 256, and otherwise holds unless the cycle's
+write of STATUS has bit 3 at 1. The flag is therefore set one edge after the level first
+reaches 256, so bit 3 reads the flag ORed with bit 8 of the level, and an
+access whose read data is loaded in that first cycle returns it set. A
+clearing write in a cycle at 256 leaves the flag set. ``cfg_rst_n`` does not
+reach the flag. A clearing write that the core has taken when ``cfg_rst_n``
+asserts may or may not take effect and is not acknowledged, so the master
+reads STATUS after the reset before it repeats the write, which would
+otherwise erase a level of 256 reached in between.
+
 4. Slice
 ========
 
