@@ -372,14 +372,53 @@ foreach item [lrange [lsort -unique $high] 0 9] {
 # Scan
 # ----------------------------------------------------------------------------
 
-# Spare flops stay off the chains.
+# A level changed in metal gives its chain list (CHECK_CHAINS), because a
+# flop without a scan input joins a chain there through a mux of spare
+# gates, which the trace below must pass. Each traced chain must then
+# match the list flop for flop.
+set chain_list {}
+set listed_flops {}
+if {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS) ne ""} {
+    set chains_file $::env(CHECK_CHAINS)
+    if {![file readable $chains_file]} {
+        puts "fail  chain list $chains_file can't be read"
+        exit 1
+    }
+    set file [open $chains_file]
+    set lines [split [string trimright [read $file] "\n"] "\n"]
+    close $file
+    if {[lindex $lines 0] ne "chain\tclock\tposition\tflop"} {
+        puts "fail  chain list $chains_file has no header chain, clock, position, flop"
+        exit 1
+    }
+    set number 1
+    foreach line [lrange $lines 1 end] {
+        incr number
+        set fields [split $line "\t"]
+        lassign $fields chain clock position flop
+        set expected [expr {[dict exists $chain_list $chain] ? [llength [dict get $chain_list $chain]] : 0}]
+        if {[llength $fields] != 4 || ![string is integer -strict $chain] || $position ne $expected
+            || $flop eq ""} {
+            puts "fail  chain list $chains_file line $number not understood: $line"
+            exit 1
+        }
+        dict lappend chain_list $chain $flop
+        dict set listed_flops $flop 1
+    }
+}
+
+# Spare flops stay off the chains, unless the chain list puts one behind a
+# scan mux.
 set plain {}
 set reset_sync 0
 set spare_flops 0
+set muxed_flops 0
 foreach inst [$block getInsts] {
     if {[is_plain_flop $inst]} {
         if {[regexp $reset_sync_regexp [$inst getName]] && [string match DFFASRHQN* [[$inst getMaster] getName]]} {
             incr reset_sync
+        } elseif {[dict exists $listed_flops [$inst getName]]} {
+            incr muxed_flops
         } elseif {[string match spare_* [$inst getName]]} {
             incr spare_flops
         } else {
@@ -388,8 +427,11 @@ foreach inst [$block getInsts] {
     }
 }
 set scan_flops [insts_of_master SDFH*]
-result scan_flops "[llength $scan_flops] scan, $reset_sync reset synchronizer, $spare_flops spare,\
-    [llength $plain] other" \
+set flop_counts "[llength $scan_flops] scan, $reset_sync reset synchronizer, $spare_flops spare,"
+if {$muxed_flops > 0} {
+    append flop_counts " $muxed_flops behind a scan mux,"
+}
+result scan_flops "$flop_counts [llength $plain] other" \
     "no other flop" [expr {[llength $plain] == 0}]
 foreach item [lrange $plain 0 9] {
     puts "      plain: $item"
@@ -424,17 +466,304 @@ proc loads_through_buffers {net} {
     return $loads
 }
 
+# ----------------------------------------------------------------------------
+# Scan muxes
+# ----------------------------------------------------------------------------
+
+# Nets reached from a net through buffers and inverters, each with its
+# value for the value given to the first.
+proc buffer_tree {net value} {
+    set values [dict create [$net getName] $value]
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        set value [dict get $values [$net getName]]
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|HB)} $master]} {
+                continue
+            }
+            set out [[$iterm getInst] findITerm Y]
+            if {[$out getNet] ne "NULL" && ![dict exists $values [[$out getNet] getName]]} {
+                set flipped [expr {[string match INV* $master] ? 1 - $value : $value}]
+                dict set values [[$out getNet] getName] $flipped
+                lappend nets [$out getNet]
+            }
+        }
+    }
+    return $values
+}
+
+# Liberty function of a cell's output as a Tcl expression with each input
+# pin written @PIN@, or "" where it has none that parses.
+proc pin_function {master pin} {
+    global pin_functions
+    set key $master/$pin
+    if {![info exists pin_functions($key)]} {
+        set text ""
+        foreach lib_pin [get_lib_pins -quiet */$key] {
+            set text [get_property $lib_pin function]
+        }
+        set ::tokens [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*|[01]|[!'()&|*+^]|\S} $text]
+        set pin_functions($key) ""
+        if {[llength $::tokens] > 0 && ![catch {function_or} expression] && [llength $::tokens] == 0} {
+            set pin_functions($key) $expression
+        }
+    }
+    return $pin_functions($key)
+}
+
+# Liberty operators from the loosest: | and +, then & and * (or nothing
+# between two terms), then ^, then ! before and ' after a term.
+proc next_token {} {
+    set token [lindex $::tokens 0]
+    set ::tokens [lrange $::tokens 1 end]
+    return $token
+}
+
+proc function_or {} {
+    set left [function_and]
+    while {[lindex $::tokens 0] in {| +}} {
+        next_token
+        set left "($left || [function_and])"
+    }
+    return $left
+}
+
+proc function_and {} {
+    set left [function_xor]
+    while {[llength $::tokens] > 0 && [lindex $::tokens 0] ni {| + ) ^}} {
+        if {[lindex $::tokens 0] in {& *}} {
+            next_token
+        }
+        set left "($left && [function_xor])"
+    }
+    return $left
+}
+
+proc function_xor {} {
+    set left [function_not]
+    while {[lindex $::tokens 0] eq "^"} {
+        next_token
+        set left "($left ^ [function_not])"
+    }
+    return $left
+}
+
+proc function_not {} {
+    set token [next_token]
+    if {$token eq "!"} {
+        return "(![function_not])"
+    } elseif {$token eq "("} {
+        set value [function_or]
+        if {[next_token] ne ")"} {
+            error "unbalanced"
+        }
+    } elseif {$token in {0 1}} {
+        set value $token
+    } elseif {[regexp {^[A-Za-z_]} $token]} {
+        set value "@$token@"
+    } else {
+        error "unexpected $token"
+    }
+    while {[lindex $::tokens 0] eq "'"} {
+        next_token
+        set value "(!$value)"
+    }
+    return $value
+}
+
+# The cone of D is followed back through combinational cells up to a
+# depth. It stops at the scan enable tree, at the chain net and its
+# buffers, and at flops, ports and the depth limit, where the net is left
+# free. A free net takes every value, so a proof on a shallow cone also
+# holds for the deeper one.
+set scan_mux_depth     6
+set scan_mux_free_nets 12
+set enable_value [buffer_tree [[$block findBTerm $scan_enable] getNet] 1]
+
+proc cone_order {index} {
+    upvar node node state state order order
+    if {$state($index) eq "done"} {
+        return
+    }
+    if {$state($index) eq "open"} {
+        error "combinational loop"
+    }
+    set state($index) open
+    foreach input [lindex $node($index) 3] {
+        cone_order $input
+    }
+    set state($index) done
+    lappend order $index
+}
+
+# D for each value of the chain and of the free nets, scan_en at 1 or 0.
+# Returns the first assignment where D isn't the chain value, or "".
+proc cone_counterexample {enable} {
+    upvar node node order order free free names names
+    set count [llength $free]
+    foreach chain {0 1} {
+        for {set assignment 0} {$assignment < (1 << $count)} {incr assignment} {
+            foreach index [array names node] {
+                lassign $node($index) kind value
+                switch $kind {
+                    enable {set v($index) [expr {$enable ? $value : 1 - $value}]}
+                    chain  {set v($index) [expr {$chain ^ $value}]}
+                }
+            }
+            set bit 0
+            foreach index $free {
+                set v($index) [expr {($assignment >> $bit) & 1}]
+                incr bit
+            }
+            foreach index $order {
+                if {[lindex $node($index) 0] eq "cell"} {
+                    set v($index) [expr [lindex $node($index) 1]]
+                }
+            }
+            if {$v(0) != $chain} {
+                set text "chain $chain"
+                foreach index [lrange $free 0 3] {
+                    append text ", [lindex $names $index] $v($index)"
+                }
+                return "$text gives D $v(0)"
+            }
+        }
+    }
+    return ""
+}
+
+proc scan_mux_verdict {flop d_net depth chain} {
+    set nets [list $d_net]
+    set names [list [$d_net getName]]
+    set depths [list 0]
+    set positions [dict create [$d_net getName] 0]
+    set cut 0
+    set cells {}
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        set net [lindex $nets $index]
+        set name [lindex $names $index]
+        set node($index) free
+        if {$net eq ""} {
+            continue
+        } elseif {[dict exists $::enable_value $name]} {
+            set node($index) [list enable [dict get $::enable_value $name]]
+            continue
+        } elseif {[dict exists $chain $name]} {
+            set node($index) [list chain [dict get $chain $name]]
+            continue
+        } elseif {[llength [$net getBTerms]] > 0} {
+            continue
+        } elseif {[lindex $depths $index] >= $depth} {
+            set cut 1
+            continue
+        }
+        set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+        if {[llength $drivers] != 1} {
+            continue
+        }
+        set inst [[lindex $drivers 0] getInst]
+        set master [$inst getMaster]
+        if {![string match CORE* [$master getType]] || [$master isSequential]} {
+            continue
+        }
+        set function [pin_function [$master getName] [[[lindex $drivers 0] getMTerm] getName]]
+        if {$function eq ""} {
+            continue
+        }
+        set map {}
+        set inputs {}
+        foreach pin [lsort -unique [regexp -all -inline {@[A-Za-z_][A-Za-z0-9_]*@} $function]] {
+            set iterm [$inst findITerm [string trim $pin @]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                set input [llength $nets]
+                lappend nets ""
+                lappend names "[$inst getName]/[string trim $pin @] (open)"
+                lappend depths [expr {[lindex $depths $index] + 1}]
+            } elseif {[dict exists $positions [[$iterm getNet] getName]]} {
+                set input [dict get $positions [[$iterm getNet] getName]]
+            } else {
+                set input [llength $nets]
+                dict set positions [[$iterm getNet] getName] $input
+                lappend nets [$iterm getNet]
+                lappend names [[$iterm getNet] getName]
+                lappend depths [expr {[lindex $depths $index] + 1}]
+            }
+            lappend map $pin "\$v($input)"
+            lappend inputs $input
+        }
+        set node($index) [list cell [string map $map $function] [$inst getName] $inputs]
+        lappend cells [$inst getName]
+    }
+
+    set free {}
+    foreach index [array names node] {
+        set state($index) new
+        if {$node($index) eq "free"} {
+            lappend free $index
+        }
+    }
+    set free [lsort -integer $free]
+    if {[llength $free] > $::scan_mux_free_nets} {
+        return [list miss "[$flop getName] D has a cone of [llength $free] free nets at depth $depth"]
+    }
+    set order {}
+    if {[catch {cone_order 0} message]} {
+        return [list miss "[$flop getName] D: $message"]
+    }
+
+    set example [cone_counterexample 1]
+    if {$example ne ""} {
+        set verdict [expr {$cut ? "deeper" : "miss"}]
+        return [list $verdict "[$flop getName] D isn't the chain net while scan_en is 1: $example"]
+    }
+    if {[cone_counterexample 0] eq ""} {
+        return [list miss "[$flop getName] D is the chain net whatever scan_en is, so no mux selects"]
+    }
+    return [list pass [lsort $cells]]
+}
+
+# A listed flop without a scan input must take the chain net at D,
+# unchanged, whenever scan_en is 1.
+proc scan_mux_problem {flop chain_net} {
+    set d_pin [$flop findITerm D]
+    if {$d_pin eq "NULL" || [$d_pin getNet] eq "NULL"} {
+        return [list miss "[$flop getName] has no scan input and no net at D"]
+    }
+    set chain [buffer_tree $chain_net 0]
+    for {set depth 1} {$depth <= $::scan_mux_depth} {incr depth} {
+        set verdict [scan_mux_verdict $flop [$d_pin getNet] $depth $chain]
+        if {[lindex $verdict 0] ne "deeper"} {
+            return $verdict
+        }
+    }
+    return [list miss "[lindex $verdict 1] (cone followed $::scan_mux_depth cells deep)"]
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
 # Chains are traced from each scan input to its scan output.
 set on_chain 0
+set muxed_on_chain 0
+set mux_notes {}
+set traced {}
 set chain_misses {}
 set chain_lengths {}
 foreach {clock count} $scan_clocks {
     set first [dict get [dict create {*}$scan_first_chain] $clock]
     for {set bit $first} {$bit < $first + $count} {incr bit} {
+        lappend traced $bit
         set net [[$block findBTerm "$scan_in_port\[$bit\]"] getNet]
         set length 0
+        set muxed 0
         set last ""
         set clocks {}
+        set listed [expr {[dict exists $chain_list $bit] ? [dict get $chain_list $bit] : {}}]
+        set differs 0
+        set misses_before [llength $chain_misses]
         while 1 {
             set next ""
             set end 0
@@ -447,6 +776,23 @@ foreach {clock count} $scan_clocks {
                     lappend next [$load getInst]
                 }
             }
+            set flop_name [lindex $listed $length]
+            set flop [expr {$flop_name eq "" ? "NULL" : [$block findInst $flop_name]}]
+            if {$flop ne "NULL" && [[$flop getMaster] findMTerm SI] eq "NULL"} {
+                if {[llength $next] > 0} {
+                    lappend chain_misses "chain $bit position $length: $flop_name has no scan input,\
+                        yet the chain net reaches [[lindex $next 0] getName]"
+                    break
+                }
+                lassign [scan_mux_problem $flop $net] verdict detail
+                if {$verdict ne "pass"} {
+                    lappend chain_misses "chain $bit position $length: $detail"
+                    break
+                }
+                set next [list $flop]
+                incr muxed
+                lappend mux_notes "chain $bit position $length $flop_name through [join $detail {, }]"
+            }
             if {[llength $next] > 1} {
                 lappend chain_misses "chain $bit forks after $length flops"
                 break
@@ -458,6 +804,11 @@ foreach {clock count} $scan_clocks {
                 break
             }
             set last [lindex $next 0]
+            if {$chain_list ne {} && !$differs && [$last getName] ne $flop_name} {
+                lappend chain_misses "chain $bit position $length is [$last getName],\
+                    the chain list has [expr {$flop_name eq {} ? {none} : $flop_name}]"
+                set differs 1
+            }
             lappend clocks [clock_root [[$last findITerm CLK] getNet]]
             incr length
             set net [[$last findITerm QN] getNet]
@@ -466,8 +817,12 @@ foreach {clock count} $scan_clocks {
                 break
             }
         }
+        if {$chain_list ne {} && [llength $chain_misses] == $misses_before && $length != [llength $listed]} {
+            lappend chain_misses "chain $bit has $length flops, the chain list [llength $listed]"
+        }
         lappend chain_lengths $length
-        incr on_chain $length
+        incr on_chain [expr {$length - $muxed}]
+        incr muxed_on_chain $muxed
         if {[lsort -unique $clocks] ne $clock} {
             lappend chain_misses "chain $bit on clocks [lsort -unique $clocks], wants $clock"
         }
@@ -479,13 +834,25 @@ foreach {clock count} $scan_clocks {
         }
     }
 }
+foreach bit [dict keys $chain_list] {
+    if {$bit ni $traced} {
+        lappend chain_misses "chain $bit of the chain list is no scan port bit of $level"
+    }
+}
 result scan_chains "lengths $chain_lengths" \
     "one clock each, under $scan_max_chain, none ending on a first stage" \
     [expr {[llength $chain_misses] == 0}]
 foreach item $chain_misses {
     puts "      chain: $item"
 }
-result scan_flops_stitched "$on_chain of [llength $scan_flops]" "every scan flop on a chain" \
+foreach item $mux_notes {
+    puts "      muxed: $item"
+}
+set stitched "$on_chain of [llength $scan_flops]"
+if {$muxed_on_chain > 0} {
+    append stitched ", $muxed_on_chain more behind a scan mux"
+}
+result scan_flops_stitched $stitched "every scan flop on a chain" \
     [expr {$on_chain == [llength $scan_flops]}]
 
 # The scan enable reaches its loads through a tree of buffers.

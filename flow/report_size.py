@@ -2,14 +2,16 @@
 # ----------------------------------------------------------------------------
 # report_size.py  Instance counts of both levels by stage
 # ----------------------------------------------------------------------------
-"""Usage: report_size.py --out DIR --block DIR --top DIR --lef LEF...
+"""Usage: report_size.py --out DIR --block DIR --top DIR --lef LEF... [--used TSV]
 
 Counts the instances of the synthesized netlist and of the placed and
 routed DEFs of the slice (--block) and the top, by the LEF class of their
 masters. Standard cells leave out fill and decaps (CORE SPACER), taps
 (CORE WELLTAP, ENDCAP) and spare cells (instances spare_*). SRAMs and
 slices are counted apart. The whole block is the slice times its copies
-in the top, plus the top."""
+in the top, plus the top. The spare cells that a metal change took
+(--used, the change's list with a column cell) are counted apart from the
+free ones in the top's routed DEF, the only one that holds the change."""
 
 import argparse
 import os
@@ -22,6 +24,7 @@ STAGES = (
     ("final", "final/final.def"),
 )
 COLUMNS = ("std_cells", "spares", "fill", "taps", "srams", "slices")
+USED_COLUMNS = ("std_cells", "spares", "used_spares", "fill", "taps", "srams", "slices")
 
 LEF_MACRO = re.compile(r"^MACRO\s+(\S+)")
 LEF_CLASS = re.compile(r"^\s*CLASS\s+([A-Z ]+?)\s*;")
@@ -93,8 +96,25 @@ def def_masters(path):
     return masters
 
 
-def classify(masters, classes, sram, block, where):
-    counts = dict.fromkeys(COLUMNS, 0)
+def read_used(path):
+    if not os.path.isfile(path):
+        fail(f"no list of used spare cells {path}")
+    cells = set()
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if "cell" not in header:
+            fail(f"{path} has no column cell")
+        column = header.index("cell")
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header) or not fields[column].startswith("spare_"):
+                fail(f"{path} line {number} not understood: {line.strip()}")
+            cells.add(fields[column])
+    return cells
+
+
+def classify(masters, classes, sram, block, where, columns=COLUMNS, used=frozenset()):
+    counts = dict.fromkeys(columns, 0)
     for name, master in masters:
         kind = classes.get(master)
         if kind is None:
@@ -107,6 +127,8 @@ def classify(masters, classes, sram, block, where):
             counts["fill"] += 1
         elif kind in ("CORE WELLTAP", "ENDCAP") or kind.startswith("ENDCAP "):
             counts["taps"] += 1
+        elif (kind == "CORE" or kind.startswith("CORE TIE")) and name in used:
+            counts["used_spares"] += 1
         elif (kind == "CORE" or kind.startswith("CORE TIE")) and name.startswith("spare_"):
             counts["spares"] += 1
         elif kind == "CORE" or kind.startswith("CORE TIE"):
@@ -128,7 +150,10 @@ def main():
     parser.add_argument("--sram", default="fakeram_256x128")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--top-place", help="placed DEF of a top laid out by ECO, for place/place.def")
+    parser.add_argument("--used", help="spare cells used by a metal change of the top")
     options = parser.parse_args()
+    used = read_used(options.used) if options.used else set()
+    columns = USED_COLUMNS if options.used else COLUMNS
 
     classes = read_classes(options.lef)
     block = os.path.basename(os.path.normpath(options.block))
@@ -145,7 +170,12 @@ def main():
             if not os.path.isfile(path):
                 fail(f"no {stage} database {path}")
             masters = verilog_masters(path) if path.endswith(".v") else def_masters(path)
-            counts[level, stage] = classify(masters, classes, options.sram, block, path)
+            changed = level == top and stage == "final"
+            counts[level, stage] = classify(masters, classes, options.sram, block, path, columns,
+                                            used if changed else frozenset())
+            absent = sorted(used - {name for name, _ in masters}) if changed else []
+            if absent:
+                fail(f"used spare cells not in {path}: {' '.join(absent)}")
             if counts[level, stage]["std_cells"] == 0:
                 fail(f"no standard cells in {path}")
 
@@ -155,7 +185,7 @@ def main():
         if copies == 0:
             fail(f"no {block} in the {stage} database of {top}")
         whole = {column: copies * counts[block, stage][column] + counts[top, stage][column]
-                 for column in COLUMNS}
+                 for column in columns}
         whole["slices"] = copies
         counts["block", stage] = whole
 
@@ -163,13 +193,21 @@ def main():
     with open(os.path.join(options.out, "size.rpt"), "w") as report:
         report.write("Instances by LEF class of the master. Standard cells leave out fill,\n"
                      "decaps, taps and spare cells. The block row is the slice times the\n"
-                     "slices in the top, plus the top.\n\n")
-        report.write(f"{'level':<10} {'stage':<6}" + "".join(f" {column:>10}" for column in COLUMNS) + "\n")
+                     "slices in the top, plus the top.\n")
+        if options.used:
+            report.write("Spare cells used by the metal change are counted apart from the free\n"
+                         f"ones in the top's routed DEF (list {options.used}).\n")
+        report.write("\n")
+        width = max(10, max(len(column) for column in columns))
+        report.write(f"{'level':<10} {'stage':<6}" + "".join(f" {column:>{width}}" for column in columns)
+                     + "\n")
         for level in (block, top, "block"):
             for stage, _ in STAGES:
                 row = counts[level, stage]
-                report.write(f"{level:<10} {stage:<6}" + "".join(f" {row[column]:>10}" for column in COLUMNS) + "\n")
-                print(f"figure size {level} {stage} std_cells {row['std_cells']} spares {row['spares']}"
+                report.write(f"{level:<10} {stage:<6}" + "".join(f" {row[column]:>{width}}" for column in columns)
+                             + "\n")
+                used_text = f" used_spares {row['used_spares']}" if options.used else ""
+                print(f"figure size {level} {stage} std_cells {row['std_cells']} spares {row['spares']}{used_text}"
                       f" srams {row['srams']} fill {row['fill']} taps {row['taps']}")
 
 
