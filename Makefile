@@ -4,6 +4,23 @@
 
 LEVEL       ?= fse_slice
 BUILD       ?= build
+
+# The metal level is the base top made again in BUILD/metal, from the
+# metal change's sources and the base top's layout (eco/metal/metal.mk),
+# beside the base slices.
+ifeq ($(LEVEL),fse_top_metal)
+BASE_BUILD             := $(BUILD)
+override LEVEL         := fse_top
+override BUILD         := $(BASE_BUILD)/metal
+override RTL_DIR       := $(BUILD)/src/rtl
+override TB_DIR        := $(BUILD)/src/tb
+override REF_MODEL_DIR := $(BUILD)/src/model
+METAL_BASE             := $(BASE_BUILD)/fse_top
+SLICE_VIEWS            := $(BASE_BUILD)/fse_slice/views
+SLICE_GDS              := $(BASE_BUILD)/fse_slice/final.gds
+SPARES_USED            := $(BUILD)/fse_top/eco/used_spares.tsv
+endif
+
 OUT         := $(BUILD)/$(LEVEL)
 THREADS     ?= 4
 
@@ -185,6 +202,9 @@ final_SECTIONS        := Kit Clock_tree
 
 LAYOUT_STAGES := floorplan pdn scan_swap global_place scan_stitch place $(LATE_STAGES)
 
+# A metal change replaces the eco stage with its edit (eco/metal/metal.mk)
+include eco/metal/metal.mk
+
 $(foreach stage,synth $(LAYOUT_STAGES),$(eval $(call stamp_rule,$(stage))))
 
 $(OUT)/synth/$(LEVEL).v: $(OUT)/synth/inputs.md5
@@ -192,7 +212,7 @@ $(OUT)/synth/$(LEVEL).v: $(OUT)/synth/inputs.md5
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval \
 $(OUT)/$(stage)/$(stage).odb: $(OUT)/$(stage)/inputs.md5 ; \
-	$$(call layout_run,$(FLOW_DIR)/$(stage).tcl,$(OUT)/$(stage))))
+	$$(call layout_run,$(or $($(stage)_SCRIPT),$(FLOW_DIR)/$(stage).tcl),$(OUT)/$(stage))))
 
 synth:        $(OUT)/synth/$(LEVEL).v
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(stage): $(OUT)/$(stage)/$(stage).odb))
@@ -264,8 +284,9 @@ views: $(VIEWS) $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(LEVEL)_$(view_na
                   $(OUT)/views/$(LEVEL)_$(view_name_$(corner)).spef)
 
 # The spare cells' list, for the metal-only changes that use them.
-$(OUT)/spares.tsv: $(OUT)/final/final.odb $(FLOW_DIR)/spares_list.py
+$(OUT)/spares.tsv: $(OUT)/final/final.odb $(FLOW_DIR)/spares_list.py $(SPARES_USED)
 	python3 $(FLOW_DIR)/spares_list.py --def $(OUT)/final/final.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  $(if $(SPARES_USED),--used $(SPARES_USED)) \
 	  --out $@ > $(OUT)/final/spares.log 2>&1 || { tail -5 $(OUT)/final/spares.log; exit 1; }
 	grep '^figure' $(OUT)/final/spares.log
 
@@ -305,10 +326,15 @@ ifneq ($(origin CHECK_DEF),command line)
 CHECK_DEF := $(OUT)/place/place.def
 endif
 
-export CHECK_DEF
+# A level whose chains pass through a scan mux gives its chain list
+CHECK_CHAINS ?=
+
+export CHECK_DEF CHECK_CHAINS
+
+CHECK_DIR ?= $(OUT)/check
 
 check: $(CHECK_DEF) $(FLOW_DIR)/check_floorplan.tcl $(VARS)
-	$(call layout_check,$(FLOW_DIR)/check_floorplan.tcl,$(OUT)/check,check_floorplan)
+	$(call layout_check,$(FLOW_DIR)/check_floorplan.tcl,$(CHECK_DIR),check_floorplan)
 
 # ----------------------------------------------------------------------------
 # IR drop
@@ -543,10 +569,12 @@ reserve:
 # and of the whole block.
 .PHONY: size
 
+SIZE_BLOCK ?= $(BUILD)/fse_slice
+
 size:
-	python3 $(FLOW_DIR)/report_size.py --out $(OUT)/size --block $(BUILD)/fse_slice \
+	python3 $(FLOW_DIR)/report_size.py --out $(OUT)/size --block $(SIZE_BLOCK) \
 	  --top $(BUILD)/fse_top --lef $(CELL_LEFS) $(SRAM_LEF) $(SLICE_LEF) \
-	  $(if $(SIZE_TOP_PLACE),--top-place $(SIZE_TOP_PLACE))
+	  $(if $(SIZE_TOP_PLACE),--top-place $(SIZE_TOP_PLACE)) $(if $(SIZE_USED),--used $(SIZE_USED))
 
 # Hold repair's cells in both levels' routed layouts, and those of them
 # that serve only scan inputs.
@@ -673,6 +701,114 @@ BURST_TOP_CHECK_ARGS := SCAN_DEF=$(BURST_BUILD)/fse_top/final/final.def \
 include eco/burst/burst.mk
 
 # ----------------------------------------------------------------------------
+# Metal change of the base top
+# ----------------------------------------------------------------------------
+
+# The patch applied to a copy of the base sources is synthesized as the
+# level's reference, and the change itself is made with spare cells on the
+# base top's routed database (eco/metal/metal.mk), which the flow's final
+# stage then reads. The level takes the base slices.
+METAL_BUILD := $(BUILD)/metal
+METAL_SRC   := $(METAL_BUILD)/src
+METAL_OUT   := $(METAL_BUILD)/fse_top
+METAL_ARGS  := LEVEL=fse_top_metal BUILD=$(BUILD)
+
+# The chains are the base's with the spare flop spliced in by the edit, and
+# the placed count is the base's, since no cell moves.
+METAL_CHECK_ARGS := CHECK_CHAINS=$(METAL_OUT)/eco/chains.tsv SCAN_CHAINS=$(METAL_OUT)/eco/chains.tsv \
+                    SCAN_BLOCK_DEF=$(BUILD)/fse_slice/final/final.def \
+                    SCAN_BLOCK_CHAINS=$(BUILD)/fse_slice/cts/chains.tsv FLAT_BLOCK_OUT=$(BUILD)/fse_slice \
+                    SIZE_BLOCK=$(BUILD)/fse_slice SIZE_TOP_PLACE=$(BUILD)/fse_top/place/place.def \
+                    SIZE_USED=$(METAL_OUT)/eco/used_spares.tsv
+
+.PHONY: metal-src metal-top metal-flow metal-report metal-report-level metal-gds-compare metal-picture \
+        own-checks-metal
+
+metal-src:
+	eco/metal/apply.sh $(METAL_SRC)
+
+metal-top:
+	$(MAKE) handoff $(METAL_ARGS)
+	$(MAKE) gate $(METAL_ARGS) GATE_STAGES="synth eco final"
+	$(MAKE) check $(METAL_ARGS) $(METAL_CHECK_ARGS) CHECK_DEF=$(METAL_OUT)/final/final.def
+
+metal-flow: metal-src
+	$(MAKE) metal-top
+
+# With the scan mux's select pins traded between its two NAND gates, the
+# scan check and the scan shift simulation must both fail.
+METAL_FAULT := $(METAL_OUT)/scan_fault
+metal_role   = $$(awk -F '\t' '$$4 == "$(1)" { print $$1 }' $(METAL_OUT)/eco/used_spares.tsv)
+
+.PHONY: metal-scan-fault
+
+metal-scan-fault:
+	mkdir -p $(METAL_FAULT)
+	python3 tests/def_swap_pins.py $(METAL_OUT)/final/final.def $(METAL_FAULT)/final.def \
+	  $(call metal_role,mux_scan_n)/A $(call metal_role,mux_next_n)/A
+	@if $(MAKE) check $(METAL_ARGS) $(METAL_CHECK_ARGS) CHECK_DEF=$(METAL_FAULT)/final.def \
+	  CHECK_DIR=$(METAL_FAULT)/check > $(METAL_FAULT)/check.log 2>&1; then \
+	  echo "fail metal-scan-fault: the scan check passed with the mux's select swapped"; exit 1; fi
+	grep -m2 -E 'chain|scan_flops_stitched' $(METAL_FAULT)/check.log
+	@if $(MAKE) scan-shift $(METAL_ARGS) $(METAL_CHECK_ARGS) SCAN_DEF=$(METAL_FAULT)/final.def \
+	  VERIF_BUILD=$(METAL_FAULT)/verif > $(METAL_FAULT)/scan_shift.log 2>&1; then \
+	  echo "fail metal-scan-fault: the scan shift passed with the mux's select swapped"; exit 1; fi
+	grep -m2 -E '^(ERROR|fail)' $(METAL_FAULT)/scan_shift.log
+	@echo "pass metal-scan-fault: the scan check and the scan shift fail with the select swapped"
+
+# The used spares and the rerouted nets, framed on the used spares
+$(METAL_OUT)/pictures/metal.png: $(METAL_OUT)/final/final.odb $(FLOW_DIR)/metal_picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$(METAL_OUT)/final/final.def PICTURE_OUT=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	METAL_USED=$(METAL_OUT)/eco/used_spares.tsv METAL_TOUCHED=$(METAL_OUT)/eco/touched_nets.txt \
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(SRAM_LEF) $(BUILD)/fse_slice/views/fse_slice.lef" \
+	  $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/metal_picture.tcl > $(@D)/metal.log 2>&1 \
+	  || { tail -20 $(@D)/metal.log; exit 1; }
+
+metal-picture: $(METAL_OUT)/pictures/metal.png
+
+# Mask layers of the metal top against the base top, shape by shape, for
+# the tapeout note. It reports and judges nothing.
+METAL_COMPARE := $(METAL_OUT)/compare_gds.rpt
+
+$(METAL_COMPARE): $(BUILD)/fse_top/final.gds $(METAL_OUT)/final.gds $(FLOW_DIR)/compare_gds.py
+	GDS_BASE=$(BUILD)/fse_top/final.gds GDS_CHANGED=$(METAL_OUT)/final.gds COMPARE_REPORT=$@ \
+	  $(KLAYOUT) -zz -r $(FLOW_DIR)/compare_gds.py > $(METAL_OUT)/compare_gds.log 2>&1 \
+	  || { tail -20 $(METAL_OUT)/compare_gds.log; exit 1; }
+	grep '^figure' $(METAL_OUT)/compare_gds.log
+
+metal-gds-compare: $(METAL_COMPARE)
+
+# Setup at SS and hold at FF through each used spare, the spare flop's
+# clock, and the level's worst and SRAM input hold beside the base top's
+METAL_USED ?=
+export METAL_USED
+
+# Sign-off holds scan_en in both modes, so the scan mux's select side is
+# timed only as the layout flow times it, in function with scan_en free.
+METAL_REPORT_MODE ?= func
+METAL_REPORT_FREE ?= 0
+METAL_REPORT_NAME := $(METAL_REPORT_MODE)$(if $(filter 1,$(METAL_REPORT_FREE)),_scan_en_free)
+
+metal-report-level: export SIGNOFF_MODE     := $(METAL_REPORT_MODE)
+metal-report-level: export SDC_SCAN_EN_FREE := $(METAL_REPORT_FREE)
+metal-report-level:
+	$(call layout_run,$(FLOW_DIR)/metal_report.tcl,$(OUT)/metal_report/$(METAL_REPORT_NAME))
+
+# Every used spare must have a timed path in one run at least.
+METAL_REPORT_USED := METAL_USED=$(METAL_OUT)/eco/used_spares.tsv
+
+metal-report:
+	$(MAKE) metal-report-level LEVEL=fse_top
+	$(MAKE) metal-report-level $(METAL_ARGS) $(METAL_REPORT_USED)
+	$(MAKE) metal-report-level $(METAL_ARGS) $(METAL_REPORT_USED) METAL_REPORT_MODE=shift
+	$(MAKE) metal-report-level $(METAL_ARGS) $(METAL_REPORT_USED) METAL_REPORT_FREE=1
+	@untimed=$$(cat $(addprefix $(METAL_OUT)/metal_report/,$(addsuffix /timed.tsv,func shift func_scan_en_free)) \
+	  | awk -F '\t' '{ timed[$$1] += $$2 } END { for (cell in timed) if (!timed[cell]) print cell }'); \
+	 if [ -n "$$untimed" ]; then echo "fail metal-report: no timed path through $$untimed"; exit 1; fi; \
+	 echo "pass metal-report: every used spare is timed in func or shift"
+
+# ----------------------------------------------------------------------------
 # Checks of every landing and the sign-off
 # ----------------------------------------------------------------------------
 
@@ -702,6 +838,7 @@ endef
 ci:
 	@rm -rf $(CI_OUT)
 	$(call ci_step,burst_src,$(MAKE) burst-src)
+	$(call ci_step,metal_src,$(MAKE) metal-src)
 	$(MAKE) -j2 ci-function ci-layout
 	$(MAKE) ci-netlist
 	$(MAKE) ci-summary
@@ -715,6 +852,8 @@ ci-function:
 	  --only $(CI_BURST_CHECKS) --out $(CI_OUT)/function_fse_slice_burst)
 	$(call ci_step,function_fse_top_burst,signoff run signoff/fse_top_burst.toml -j $(CI_JOBS) \
 	  --only $(CI_BURST_CHECKS) --out $(CI_OUT)/function_fse_top_burst)
+	$(call ci_step,function_fse_top_metal,signoff run signoff/fse_top_metal.toml -j $(CI_JOBS) \
+	  --only $(CI_BURST_CHECKS) --out $(CI_OUT)/function_fse_top_metal)
 	$(call ci_step,xcheck,$(MAKE) xcheck)
 	$(call ci_step,saturation,$(MAKE) saturation)
 
@@ -728,6 +867,7 @@ ci-layout:
 	$(call ci_step,floorplan_fse_top,$(MAKE) check LEVEL=fse_top CHECK_DEF=$(BUILD)/fse_top/final/final.def)
 	$(call ci_step,early_fse_top,signoff run signoff/fse_top.toml -j $(CI_JOBS) \
 	  --early $(BUILD)/fse_top/place/place.def --out $(CI_OUT)/early_fse_top)
+	$(call ci_step,flow_fse_top_metal,$(MAKE) metal-top THREADS=8)
 	$(call ci_step,flow_fse_slice_burst,$(MAKE) burst-slice THREADS=8)
 	$(call ci_step,early_fse_slice_burst,signoff run signoff/fse_slice_burst.toml -j $(CI_JOBS) \
 	  --early $(BURST_BUILD)/fse_slice/place/place.def --out $(CI_OUT)/early_fse_slice_burst)
@@ -743,6 +883,9 @@ ci-netlist:
 	$(call ci_step,equiv_fse_slice_burst,$(MAKE) equiv LEVEL=fse_slice THREADS=4 $(BURST_ARGS))
 	$(call ci_step,equiv_fse_top_burst,$(MAKE) equiv LEVEL=fse_top THREADS=4 $(BURST_ARGS) \
 	  $(BURST_TOP_CHECK_ARGS))
+	$(call ci_step,frozen_fse_top_metal,signoff run signoff/fse_top_metal.toml -j $(CI_JOBS) \
+	  --only frozen --out $(CI_OUT)/frozen_fse_top_metal)
+	$(call ci_step,equiv_fse_top_metal,$(MAKE) equiv THREADS=4 $(METAL_ARGS) $(METAL_CHECK_ARGS))
 
 ci-summary:
 	@passed=$$(grep -c '^pass' $(CI_RESULTS)); failed=$$(grep -c '^fail' $(CI_RESULTS)); \
@@ -760,25 +903,32 @@ ci-summary:
 # run's start and end go to signoff_times.txt.
 SIGNOFF_JOBS_TOP   ?= 12
 SIGNOFF_JOBS_SLICE ?= 6
-SIGNOFF_LEVELS     := fse_top fse_slice fse_top_burst fse_slice_burst
+SIGNOFF_LEVELS     := fse_top fse_slice fse_top_burst fse_slice_burst fse_top_metal
 SIGNOFF_MODE       := $(if $(RELEASE),--release,--record)
 SIGNOFF_TIMES      := $(BUILD)/signoff_times.txt
 
-.PHONY: signoff release own-checks own-checks-burst $(addprefix signoff-,$(SIGNOFF_LEVELS))
+.PHONY: signoff release own-checks own-checks-burst own-checks-all $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
 signoff:
 	$(MAKE) flow
 	$(MAKE) burst-flow
+	$(MAKE) metal-flow
 	$(MAKE) bumps
 	$(MAKE) -j2 signoff-fse_slice signoff-fse_slice_burst
 	$(MAKE) signoff-fse_top
 	$(MAKE) signoff-fse_top_burst
+	$(MAKE) -j2 signoff-fse_top_metal own-checks-all
+
+# The own checks run beside the metal level's sign-off, which leaves them
+# room, and the target fails at the end if any failed.
+own-checks-all:
 	status=0; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-burst || status=1; \
+	$(MAKE) own-checks-metal || status=1; \
 	exit $$status
 
-signoff-fse_top signoff-fse_top_burst: signoff-%:
+signoff-fse_top signoff-fse_top_burst signoff-fse_top_metal: signoff-%:
 	@echo "$$(date -u '+%F %T') start $*" >> $(SIGNOFF_TIMES)
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_MODE)
 	@echo "$$(date -u '+%F %T') end $*" >> $(SIGNOFF_TIMES)
@@ -809,4 +959,16 @@ own-checks-burst:
 	$(MAKE) -k equiv scan-shift vt-share clock-report flat-timing LEVEL=fse_top $(BURST_ARGS) \
 	  $(BURST_TOP_CHECK_ARGS) || status=1; \
 	$(MAKE) size $(BURST_ARGS) $(BURST_TOP_CHECK_ARGS) || status=1; \
+	exit $$status
+
+# The metal level's own checks are the base top's, on the patched RTL and
+# the changed layout with its chain list, and the report of the paths
+# through the used spares.
+own-checks-metal:
+	status=0; \
+	$(MAKE) -k xcheck $(METAL_ARGS) || status=1; \
+	$(MAKE) -k equiv scan-shift vt-share clock-report flat-timing $(METAL_ARGS) \
+	  $(METAL_CHECK_ARGS) || status=1; \
+	$(MAKE) size $(METAL_ARGS) $(METAL_CHECK_ARGS) || status=1; \
+	$(MAKE) metal-report || status=1; \
 	exit $$status
