@@ -355,6 +355,34 @@ foreach item $edit_drives {
     dict set driver_of $old $driver
 }
 
+# A clock leaf must be fed from the clock port through buffers alone, so
+# that the flag's clock is never gated
+proc check_ungated {net} {
+    set path [$net getName]
+    while {[llength [$net getBTerms]] == 0} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            error "clock net $path has no driver"
+        }
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            error "clock net $path passes $master [$driver getName], which is no buffer"
+        }
+        set net [[$driver findITerm A] getNet]
+        lappend path [$net getName]
+    }
+    puts "figure metal_eco clock_leaf [lindex $path 0] ungated, [expr {[llength $path] - 1}] buffers from [[lindex [$net getBTerms] 0] getName]"
+}
+
+foreach cell $edit_cells {
+    lassign $cell role master pins
+    dict for {pin signal} $pins {
+        if {[string match clock:* $signal]} {
+            check_ungated [dict get $net_of $role/$pin]
+        }
+    }
+}
+
 proc new_net {signal} {
     set name metal_[string range $signal 4 end]
     set net [$::block findNet $name]
