@@ -219,7 +219,57 @@ ID of the base before the change              read of 00 returned 46534501, expe
 5. Layout
 =========
 
-To be written.
+The change is made in metal on the base top's routed database, with the
+spare cells that the base placed (runs record 025). ``make metal-flow``
+applies the patch to build/metal/src, synthesizes the patched top as the
+level's reference netlist, and runs ``flow/metal_eco.tcl`` as the level's
+eco stage on the base top's final database. The flow's final stage, views
+and GDS follow, with no repair, fill or hold step after the edit. The
+level is ``fse_top_metal`` (``make handoff LEVEL=fse_top_metal``), built in
+build/metal/fse_top beside the base slices.
+
+The logic change is the edit list ``edits.txt``: one line a spare cell,
+with the signal on each of its pins, and lines that move a register's pin
+or a net's driver onto a new net. It was written from the patched RTL, and
+the equivalence checks prove the final netlist against the patched RTL's
+synthesis. The script finds each register, net and buffer-tree branch that
+the list names, and takes for each cell the free spare of its master
+nearest to what the cell connects to. The next table gives the cells.
+
+==============  =========  ==================================================
+Role            Master     Function
+==============  =========  ==================================================
+vector_full     DFFHQNx1   the flag, clocked from the leaf of ``busy_q``
+clear_sel_n     NAND2x1    write strobe and STATUS address
+clear           NOR2x1     clearing write: with ``wdata_q[3]``
+keep, keep_n    NOR2x1,    flag set and no clearing write
+                INVx1
+next            AOI21x1    next state: level bit 8 or keep, and no core
+                           reset
+scan_en_n,      INVx1,     non-inverting scan mux selected by ``scan_en``,
+mux_scan_n,     3 NAND2x1  from ``busy_q``'s output
+mux_next_n,
+mux
+full_or_level   NAND2x1    flag or level bit 8
+status3_n,      AOI21x1,   STATUS bit 3 ORed into the read data of bit 3,
+status3         INVx1      which now drives the register's old D net
+read4_n, read4  INVx1,     ``addr_q`` is ID ORed into the read data of bit 4
+                NAND2x1
+==============  =========  ==================================================
+
+The flag joins chain 32 between ``busy_q`` and ``perform_q``, whose scan
+input moves onto the flag's output. The edit writes the changed chain list,
+which the floorplan check and the scan shift simulation follow through the
+mux. ``make metal-scan-fault`` swaps the mux's select pins and sees both
+fail.
+
+Only the nets that the edit touches are routed again: 15 new nets, the 12
+existing nets that gain or lose a pin, and the tie nets of the four islands
+used. The new nets run on M2 and M3. The existing nets keep their wires,
+and the router joins the new pins where those wires run, on M4 to M7 for
+some of them, and trims what reached a lost pin. Runs record 029 gives the
+routing, the timing through every used spare, the mask layers that differ
+from the base top (``make metal-gds-compare``) and the sign-off run.
 
 6. Open
 =======
