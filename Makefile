@@ -800,13 +800,14 @@ METAL_REPORT_USED := METAL_USED=$(METAL_OUT)/eco/used_spares.tsv
 
 metal-report:
 	$(MAKE) metal-report-level LEVEL=fse_top
+	$(MAKE) metal-report-level LEVEL=fse_top METAL_REPORT_FREE=1
 	$(MAKE) metal-report-level $(METAL_ARGS) $(METAL_REPORT_USED)
 	$(MAKE) metal-report-level $(METAL_ARGS) $(METAL_REPORT_USED) METAL_REPORT_MODE=shift
 	$(MAKE) metal-report-level $(METAL_ARGS) $(METAL_REPORT_USED) METAL_REPORT_FREE=1
 	@untimed=$$(cat $(addprefix $(METAL_OUT)/metal_report/,$(addsuffix /timed.tsv,func shift func_scan_en_free)) \
 	  | awk -F '\t' '{ timed[$$1] += $$2 } END { for (cell in timed) if (!timed[cell]) print cell }'); \
 	 if [ -n "$$untimed" ]; then echo "fail metal-report: no timed path through $$untimed"; exit 1; fi; \
-	 echo "pass metal-report: every used spare is timed in func or shift"
+	 echo "pass metal-report: every used spare is timed in func, shift or func with scan_en free"
 
 # ----------------------------------------------------------------------------
 # Checks of every landing and the sign-off

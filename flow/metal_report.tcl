@@ -4,10 +4,11 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-# The constraints read the mode from the environment (func or shift)
-set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
+# The constraints read the mode from the environment (func or shift), and
+# set their own variable of that name when they are read
+set report_mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
 if {[info exists ::env(SDC_SCAN_EN_FREE)] && $::env(SDC_SCAN_EN_FREE) eq "1"} {
-    append mode _scan_en_free
+    append report_mode _scan_en_free
 }
 
 set ::clock_tree_built 1
@@ -19,8 +20,8 @@ read_spef $::out_dir/final/$level.spef
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-set report [open $stage_dir/metal_report_$mode.rpt w]
-puts $report "mode $mode"
+set report [open $stage_dir/metal_report_$report_mode.rpt w]
+puts $report "mode $report_mode"
 
 proc worst {paths} {
     set worst ""
@@ -44,8 +45,8 @@ proc show {value} {
 set setup [worst [find_timing_paths -path_delay max -corner slow -group_path_count 1]]
 set hold  [worst [find_timing_paths -path_delay min -corner fast -group_path_count 1]]
 puts $report [format "level setup at SS %s ps, hold at FF %s ps" [show $setup] [show $hold]]
-puts "figure metal_report $mode level_setup_ss [show $setup]"
-puts "figure metal_report $mode level_hold_ff [show $hold]"
+puts "figure metal_report $report_mode level_setup_ss [show $setup]"
+puts "figure metal_report $report_mode level_hold_ff [show $hold]"
 
 # Hold at the top's SRAM inputs, whose view is typical only
 set sram_pins {}
@@ -56,7 +57,7 @@ foreach inst [insts_of_master fakeram*] {
 }
 set sram_hold [worst [find_timing_paths -to $sram_pins -path_delay min -corner fast -group_path_count 1]]
 puts $report [format "SRAM inputs hold at FF %s ps" [show $sram_hold]]
-puts "figure metal_report $mode sram_hold_ff [show $sram_hold]"
+puts "figure metal_report $report_mode sram_hold_ff [show $sram_hold]"
 
 # ----------------------------------------------------------------------------
 # Used spare cells
@@ -94,7 +95,7 @@ foreach row $used {
         set hold  [worst [find_timing_paths -through $output -path_delay min -corner fast]]
     }
     puts $report [format "%-32s %-22s %10s %10s" $name $use [show $setup] [show $hold]]
-    puts "figure metal_report $mode spare $name setup_ss [show $setup] hold_ff [show $hold]"
+    puts "figure metal_report $report_mode spare $name setup_ss [show $setup] hold_ff [show $hold]"
     dict set timed $name [expr {$setup ne "" && $hold ne ""}]
 }
 
@@ -118,7 +119,7 @@ foreach row $used {
         set top_mean [mean_clock_arrival clk $corner]
         puts $report [format "%s clock at %s %.1f ps, leaf mean %.1f (%d registers), top register mean %.1f" \
                           $name $corner $at $leaf_mean [llength $others] $top_mean]
-        puts "figure metal_report $mode flop_clock_$corner [format %.1f $at] leaf [format %.1f $leaf_mean] top [format %.1f $top_mean]"
+        puts "figure metal_report $report_mode flop_clock_$corner [format %.1f $at] leaf [format %.1f $leaf_mean] top [format %.1f $top_mean]"
     }
 }
 close $report

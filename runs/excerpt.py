@@ -17,7 +17,9 @@ FIGURES = ["setup_slack_ns", "hold_slack_ns", "ir_drop_pct", "power_mw",
            "cell_area_um2", "wire_length_um", "router_violations",
            "drc_violations", "lines_percent", "branches_percent",
            "mutants_percent", "control_mutants_percent",
-           "bench_records_per_cycle", "free_area_utilisation_pct"]
+           "bench_records_per_cycle", "free_area_utilisation_pct",
+           "bench_vector_full_cases", "cells_added", "cells_removed",
+           "cells_resized", "cells_moved", "nets_rerouted"]
 
 
 def excerpt(report, source):
