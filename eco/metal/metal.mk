@@ -20,6 +20,11 @@ eco_SCRIPT   := $(FLOW_DIR)/metal_eco.tcl
 export METAL_BASE_ODB    := $(METAL_BASE)/final/final.odb
 export METAL_BASE_CHAINS := $(METAL_BASE)/cts/chains.tsv
 export METAL_EDITS METAL_VARS
+
+# The edit writes its used spares, chain list and touched nets beside its
+# database.
+$(addprefix $(OUT)/eco/,used_spares.tsv chains.tsv touched_nets.txt spare_loads.tsv): $(OUT)/eco/eco.odb
+	test -f $@
 endif
 
 endif
