@@ -361,7 +361,8 @@ covers it.
        scan shift simulation of the metal level follow the chain through
        the mux.
      - scan check and scan shift simulation on the metal top's final
-       netlist; the check fails on a netlist with the mux's select swapped
+       netlist; both fail on a copy with the mux's select swapped (make
+       metal-scan-fault, runs record 029)
    * - M2
      - A flag flop set from VECTOR_LEVEL loads one edge after the level
        reaches 256, so a read whose data is loaded in that first cycle
@@ -388,4 +389,5 @@ covers it.
      - minor
      - The metal level's spare list leaves out the used cells and lists them
        apart, and the size report counts them apart.
-     - spare list and size report of the metal level
+     - spare list and size report of the metal level: 1,363 free and 15
+       used spares at the top (runs record 029)
