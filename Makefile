@@ -892,13 +892,14 @@ ci-summary:
 	@passed=$$(grep -c '^pass' $(CI_RESULTS)); failed=$$(grep -c '^fail' $(CI_RESULTS)); \
 	 echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Every level of both revisions from RTL to GDS, then the sign-off command
-# at each and the own checks of both revisions. Both slices run first, side
-# by side, and each top only after its slice has passed, since a top reads
-# its slices' power and verdict from the slice's run, which empties its
-# folder when it starts. The tops then run one after the other: two top
-# runs side by side beside CI outgrew the machine's 47 GB, and one top run
-# alone takes about an hour and a half with all cores. The run writes
+# Every level of all three builds from RTL to GDS, then the sign-off
+# command at each and the own checks. Both slices' sign-off runs go first,
+# side by side and beside the tops' flows, and each top only after its
+# slice has passed, since a top reads its slices' power and verdict from
+# the slice's run, which empties its folder when it starts. The tops then
+# run one after the other: the sign-off command's own process holds about
+# 19 GB through a top's run, and the run's tools about 13 GB more at its
+# peak, so two top runs do not fit in the machine's 47 GB. The run writes
 # the record (--record), or with RELEASE=1 applies the release bars
 # (--release), which compare each level with the committed record. Each
 # run's start and end go to signoff_times.txt.
@@ -908,25 +909,54 @@ SIGNOFF_LEVELS     := fse_top fse_slice fse_top_burst fse_slice_burst fse_top_me
 SIGNOFF_MODE       := $(if $(RELEASE),--release,--record)
 SIGNOFF_TIMES      := $(BUILD)/signoff_times.txt
 
-.PHONY: signoff release own-checks own-checks-burst own-checks-all $(addprefix signoff-,$(SIGNOFF_LEVELS))
+.PHONY: signoff release own-checks own-checks-burst own-checks-all $(addprefix signoff-,$(SIGNOFF_LEVELS)) \
+        signoff-slices-flow signoff-slices signoff-tops-flow signoff-burst-top-flow \
+        signoff-metal-top-flow
 
 signoff:
-	$(MAKE) flow
-	$(MAKE) burst-flow
-	$(MAKE) metal-flow
+	$(MAKE) signoff-slices-flow
+	$(MAKE) -j2 signoff-slices signoff-tops-flow
 	$(MAKE) bumps
-	$(MAKE) -j2 signoff-fse_slice signoff-fse_slice_burst
 	$(MAKE) signoff-fse_top
 	$(MAKE) signoff-fse_top_burst
 	$(MAKE) -j2 signoff-fse_top_metal own-checks-all
+
+# Both slices to GDS. Their sign-off runs then go side by side with the
+# three tops' flows, which read only the slices' views: the burst and metal
+# tops both start from the base top's routed database, in folders of their
+# own.
+signoff-slices-flow:
+	@mkdir -p $(BUILD) && echo "$$(date -u '+%F %T') start slices' flows" >> $(SIGNOFF_TIMES)
+	$(MAKE) handoff LEVEL=fse_slice
+	$(MAKE) gate LEVEL=fse_slice
+	$(MAKE) burst-src
+	$(MAKE) burst-slice
+	@echo "$$(date -u '+%F %T') end slices' flows" >> $(SIGNOFF_TIMES)
+
+signoff-slices:
+	$(MAKE) -j2 signoff-fse_slice signoff-fse_slice_burst
+
+# Each flow's own make runs one job at a time (-j1), as it does alone.
+signoff-tops-flow:
+	@echo "$$(date -u '+%F %T') start tops' flows" >> $(SIGNOFF_TIMES)
+	$(MAKE) -j1 handoff LEVEL=fse_top
+	$(MAKE) -j1 gate LEVEL=fse_top
+	$(MAKE) -j2 signoff-burst-top-flow signoff-metal-top-flow
+	@echo "$$(date -u '+%F %T') end tops' flows" >> $(SIGNOFF_TIMES)
+
+signoff-burst-top-flow:
+	$(MAKE) -j1 burst-top
+
+signoff-metal-top-flow:
+	$(MAKE) -j1 metal-flow
 
 # The own checks run beside the metal level's sign-off, which leaves them
 # room, and the target fails at the end if any failed.
 own-checks-all:
 	status=0; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) own-checks-burst || status=1; \
-	$(MAKE) own-checks-metal || status=1; \
+	$(MAKE) -j1 own-checks || status=1; \
+	$(MAKE) -j1 own-checks-burst || status=1; \
+	$(MAKE) -j1 own-checks-metal || status=1; \
 	exit $$status
 
 signoff-fse_top signoff-fse_top_burst signoff-fse_top_metal: signoff-%:
