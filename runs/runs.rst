@@ -82,6 +82,8 @@ Run   Level      Stage reached   WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um
 028   fse_top    sign-off        +11.4   0       +0.9     0         0    9,357        34353d3
 028   burst      sign-off        +26.5   0       +8.6     0         0    6,814 slice  34353d3
 028   burst      sign-off        +12.0   0       +1.6     0         0    9,404 top    34353d3
+029   metal      final           +10.4   0       +3.4     0         0    9,351 top    ccd2dd2
+029   metal      sign-off        +12.1   0       +0.9     0         0    9,357 top    34c1324
 ====  =========  ==============  ======  ======  =======  ========  ===  ===========  ================
 
 Run 007 measured the static IR drop of the top with its bump feed and set
@@ -93,6 +95,7 @@ Run 023 split the workload power of all four levels into groups on release
 
 ``runs/signoff/`` holds a short excerpt of each level's run in the release
 run of release 1.1 (runs record 028: verdict, checks and main figures),
+and of the metal level's run in its working build (runs record 029),
 written by ``runs/excerpt.py`` from the run's report. Release 1.0's
 excerpts (runs records 020 and 021) are in that folder's history at commit
 624267c.

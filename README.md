@@ -21,6 +21,110 @@ beside the AXI4-Stream pins. The magenta boxes are the spare cell islands.
 The supply straps are left out of the drawing. `doc/img/fse_slice.png`
 shows the slice the same way.
 
+## Release 1.2
+
+Release 1.2 makes the first late change of the base revision in metal
+only, with the spare cells that release 1.1 placed. STATUS bit 3,
+VECTOR_FULL, reads 1 from the first cycle in which VECTOR_LEVEL is 256
+until a write of 1 to it or a core reset, and ID reads 0x46534511, the
+metal revision in bits 7:4. The burst revision does not take the change
+and keeps 0x46534502; the base before it read 0x46534501
+(`doc/interface.rst`, sections 4.2 and 4.3). The new level is
+`fse_top_metal`: the base top's routed database changed by
+`flow/metal_eco.tcl` from the edit list in `eco/metal/`, beside the base
+slices, with the base top's limits. The frozen RTL, the base flow and the
+burst revision are unchanged, and the four release 1.1 levels rebuild
+their final DEFs byte for byte (runs record 029).
+
+![Used spares and rerouted nets of the metal top](doc/img/fse_top_metal.png)
+
+The picture shows the register file's corner of the metal top, drawn by
+`make metal-picture PICTURE_WIDTH=900` from the working build of runs
+record 029: the cells' outlines, the wires of the 31 nets that the edit
+routed again and nothing else, and the 15 used spares as olive boxes.
+
+**Release 1.2 is not released yet.** The working build of the metal
+level, made from commit 34c1324, gave SIGNOFF PASS at `fse_top_metal`
+with 30 checks passed (runs record 029), and its own checks passed, but
+the release run (`make signoff RELEASE=1` on a clean checkout with all
+five levels) has not been made. `runs/signoff/fse_top_metal.txt` is an
+excerpt of that run's report.
+
+The next table gives the targets against the measured figures of
+`fse_top_metal` in the working build's sign-off run, beside `fse_top` in
+release 1.1's release run.
+
+| Target | Specification | fse_top (release 1.1) | fse_top_metal (working build) |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | release PASS, 30 checks | PASS, 30 checks (working build, `--record`) |
+| Core clock, setup at SS | 740.74 ps, slack >= 0 | +11.4 ps | +12.1 ps |
+| Hold at FF | slack >= 0 | +0.9 ps | +0.9 ps, the same end as fse_top |
+| Records a cycle, workload run | >= 4.0 | 4.0 (bench) | 4.0 (bench) |
+| VECTOR_FULL cases of the registers run (goal) | >= 12 | n/a | 15 |
+| Cells added, removed, resized, moved (goal) | 0 | n/a | 0, 0, 0, 0 |
+| Nets rerouted (goal) | the 31 that the edit touches | n/a | 31 |
+| Static IR drop a rail | 2.2% top | 1.041% | 1.041% |
+| Power, full-load traffic | | 534.0 mW | 534.0 mW |
+| SLVT share of cells | <= 35% | 13.7% (own check) | 13.7% (own check) |
+| Router and DRC violations | 0 | 0 and 0 | 0 and 0 |
+| Line and branch coverage | 90% | 100% and 99.3% | 100% and 99.3% |
+| Mutants caught | 85% and 70% | 93.3% and 95.0% | 93.3% and 95.0% |
+| Equivalence of the final netlist | proven | pass (own check) | pass, against the patched RTL's synthesis (own check) |
+| Flat timing across the levels | slack >= 0 | +10.4 ps setup, +3.4 ps hold (own check) | +10.4 ps setup, +3.4 ps hold (own check) |
+| Scan | every flop on a chain | pass | pass, the flag behind a spare-gate mux (own check) |
+
+The used spares come from the four islands of the register file. The
+next table gives each cell's role, place and farthest load.
+
+| Cell | Role | Place (um) | Farthest load |
+|---|---|---|---|
+| spare_cfg_regs_2_dffhqnx1_0 | VECTOR_FULL flag | 264.708, 95.580 | 28.8 um |
+| spare_cfg_regs_2_nand2x1_1 | write strobe and STATUS address | 262.008, 95.580 | 0.6 um |
+| spare_cfg_regs_2_nor2x1_1 | clearing write | 262.656, 95.580 | 0.3 um |
+| spare_cfg_regs_2_nor2x1_0, spare_cfg_regs_2_invx1_1 | flag kept | 262.332 and 261.522, 95.580 | 0.9 and 1.6 um |
+| spare_cfg_regs_2_aoi21x1_0 | next state, with the core reset | 262.980, 95.580 | 23.9 um |
+| spare_cfg_regs_1_invx1_1, spare_cfg_regs_2_nand2x1_0, spare_cfg_regs_1_nand2x1_1, spare_cfg_regs_1_nand2x1_0 | scan mux selected by `scan_en` | 244.620, 261.684, 245.106 and 244.782; 101.520, 95.580, 101.520 and 101.520 | 0.6, 22.8, 0.3 and 26.2 um |
+| spare_cfg_regs_4_nand2x1_1 | flag or level bit 8 | 258.930, 118.260 | 29.5 um |
+| spare_cfg_regs_1_aoi21x1_0, spare_cfg_regs_2_invx1_0 | STATUS bit 3 of the read data | 246.078, 101.520 and 261.360, 95.580 | 21.1 and 30.3 um |
+| spare_cfg_regs_0_invx1_0, spare_cfg_regs_0_nand2x1_0 | ID bit 4 of the read data | 279.666 and 279.990, 60.210 | 0.4 and 17.0 um |
+
+The flag is clocked from an ungated leaf of the register file's tree, 1.1
+ps before the leaf's mean at SS, and joins chain 32 between `busy_q` and
+`perform_q`. The edit rerouted only the 31 nets that it touched. The new
+nets run on M2 and M3, and the existing nets were joined where their wires
+run, so 13 masks differ from the base top: M1 to M7 and V1 to V6
+(`make metal-gds-compare`). V7, M8, V8, M9 and every base layer are the
+base's. The level's spare list leaves out the 15 used cells and lists them
+apart, and the size report counts 1,363 free and 15 used spares at the
+top.
+
+`make signoff` now builds all five levels and runs both slices' sign-off
+side by side with the three tops' flows, then the tops' sign-off one
+after the other, the metal top's last and beside the own checks of all
+three builds. The sign-off command's own process holds about 19 GB
+through a top's run, and the machine's use peaked at 32.6 GB in the
+metal top's run of runs record 029, so two top runs do not fit side by
+side in the machine's 47 GB. CI adds the metal level's lock, design
+and bench checks, its flow with the floorplan and scan check, its frozen
+figures and the equivalence proof of its final netlist. It leaves out the
+metal level's gate simulation, coverage, mutants, layout, timing, power,
+IR, DRC and LVS checks and its other own checks, which `make signoff` runs.
+
+Open items of release 1.2:
+
+- The release run with all five levels has not been made. It is expected
+  to take five to five and three quarter hours: each top's sign-off run
+  takes 90 to 115 minutes, most of it one OpenROAD run at a time, and two
+  do not fit side by side (runs record 029).
+- The change rewires 13 masks, since the router joins the existing nets
+  where their wires run, up to M7 for the vector level's bit 8.
+- The sign-off configuration's `[frozen]` table names the layers to hold
+  (V7 to M9), since the check holds unchanged every layer that it names;
+  the layers that the change rewires are given in its reason.
+- The scan mux's select side is static in both sign-off modes and is
+  timed only in the layout flow's view, as every scan enable path is.
+- Release 1.1's open items stand.
+
 ## Release 1.1
 
 Release 1.1 is the database that would go to tapeout. It keeps release
@@ -221,16 +325,19 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks of every landing (the test command, run by `.ci/run`, 30 to 40 minutes on 15 cores) |
+| `make ci` | the checks of every landing (the test command, run by `.ci/run`, about 45 minutes on 15 cores) |
 | `make handoff LEVEL=fse_slice` | the slice from RTL to GDS, its views and its spare cell list, in `build/fse_slice/` |
 | `make handoff LEVEL=fse_top` | the top, after the slice |
 | `make flow` | both levels to GDS, each followed by the flow gate |
 | `make bumps` | the IR analysis of both levels and the top's bump file for sign-off |
-| `make signoff` | all four levels from a clean checkout to GDS, the burst ones included, then the sign-off command with `--record` at both slices side by side and at the two tops one after the other, and the own checks of both revisions; `make signoff RELEASE=1` applies the release bars (`--release`) in place of writing the record |
+| `make signoff` | all five levels from a clean checkout to GDS, the burst and metal ones included, then the sign-off command with `--record` at both slices side by side beside the three tops' flows, at the two tops one after the other and at the metal top beside the own checks of all three builds; `make signoff RELEASE=1` applies the release bars (`--release`) in place of writing the record |
 | `make release` | the same as `make signoff RELEASE=1`; the release run of release 1.1 was `make signoff RELEASE=1 THREADS=8` |
 | `make own-checks` | the checks that the sign-off command doesn't make: four-state, byte-count saturation, equivalence, scan shift, SLVT share, clocks, the bank loop's reserve, flat timing and the size count |
 | `make burst-flow` | the burst sources from the patch, the burst slice placed anew in the base's floorplan, and the burst top by functional ECO on the routed base top, in `build/burst/` |
 | `make own-checks-burst` | the own checks of the burst levels, from the patched sources and `build/burst/` |
+| `make metal-flow` | the metal sources from the patch and the metal level by the spare-cell edit on the routed base top, in `build/metal/`; `make handoff LEVEL=fse_top_metal` writes its views |
+| `make own-checks-metal` | the own checks of the metal level, and `make metal-report` (timing through each used spare) |
+| `make metal-scan-fault`, `make metal-gds-compare`, `make metal-picture` | the scan check and scan shift seen failing with the scan mux's select swapped; the mask layers that differ from the base top; the picture of the used spares and rerouted nets |
 | `make model` | the model checks of the bank pipeline and the handshakes (outside CI) |
 
 `build/` is a working folder, best made a link to a scratch disk. Each stage
