@@ -277,8 +277,24 @@ the tops run one after the other.
 
 ``make signoff`` now runs both slices' sign-off beside the three tops'
 flows, which read only the slices' views, and the metal top's sign-off
-beside the own checks of all three builds. A release run then takes
-about 25 minutes to the first top's sign-off, the three tops' runs
+beside the own checks of all three builds. That part of it ran on a clean
+checkout of commit 94aedad with ``build/`` empty, at THREADS = 8, up to
+the first top's sign-off (``make signoff-slices-flow``, then ``make -j2
+signoff-slices signoff-tops-flow``):
+
+=====================================  ==========  ==========  ===========
+Step                                   Start       End         Time
+=====================================  ==========  ==========  ===========
+Both slices' flows                     10:25:44    10:29:37    4 min
+fse_slice sign-off                     10:29:37    10:43:21    14 min
+fse_slice_burst sign-off               10:29:37    10:43:58    14 min
+Three tops' flows                      10:29:37    10:47:59    18 min
+=====================================  ==========  ==========  ===========
+
+Both slices gave SIGNOFF PASS, and the five final DEFs equal those of
+section 1 byte for byte. The checkout lay apart from the locked limits'
+folder, so the lock check had nothing to judge there. A release run then
+takes 22 minutes to the first top's sign-off, the three tops' runs
 (release 1.1's tops took 91 and 94 minutes; this metal run 113 minutes on
 this machine) and the own checks beside the last: five to five and three
 quarter hours.
