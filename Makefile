@@ -834,14 +834,13 @@ define ci_step
 	 else tail -25 $(CI_OUT)/$(1).log; echo "fail $(1)" | tee -a $(CI_RESULTS); fi
 endef
 
-.PHONY: ci ci-function ci-layout ci-netlist ci-summary
+.PHONY: ci ci-function ci-layout ci-burst ci-metal ci-summary
 
 ci:
 	@rm -rf $(CI_OUT)
 	$(call ci_step,burst_src,$(MAKE) burst-src)
 	$(call ci_step,metal_src,$(MAKE) metal-src)
 	$(MAKE) -j2 ci-function ci-layout
-	$(MAKE) ci-netlist
 	$(MAKE) ci-summary
 
 ci-function:
@@ -858,6 +857,10 @@ ci-function:
 	$(call ci_step,xcheck,$(MAKE) xcheck)
 	$(call ci_step,saturation,$(MAKE) saturation)
 
+# The base levels' flows come first, since the burst and metal levels
+# start from them; the burst and metal builds then go side by side, each
+# with the checks that read it, and the base levels' netlist checks run
+# after the metal level's.
 ci-layout:
 	$(call ci_step,flow_fse_slice,$(MAKE) handoff LEVEL=fse_slice THREADS=8 && $(MAKE) gate LEVEL=fse_slice)
 	$(call ci_step,floorplan_fse_slice,$(MAKE) check LEVEL=fse_slice CHECK_DEF=$(BUILD)/fse_slice/final/final.def)
@@ -866,27 +869,30 @@ ci-layout:
 	  --early $(BUILD)/fse_slice/place/place.def --out $(CI_OUT)/early_fse_slice)
 	$(call ci_step,flow_fse_top,$(MAKE) handoff LEVEL=fse_top THREADS=8 && $(MAKE) gate LEVEL=fse_top)
 	$(call ci_step,floorplan_fse_top,$(MAKE) check LEVEL=fse_top CHECK_DEF=$(BUILD)/fse_top/final/final.def)
-	$(call ci_step,early_fse_top,signoff run signoff/fse_top.toml -j $(CI_JOBS) \
-	  --early $(BUILD)/fse_top/place/place.def --out $(CI_OUT)/early_fse_top)
-	$(call ci_step,flow_fse_top_metal,$(MAKE) metal-top THREADS=8)
+	$(MAKE) -j2 ci-burst ci-metal
+
+ci-burst:
 	$(call ci_step,flow_fse_slice_burst,$(MAKE) burst-slice THREADS=8)
 	$(call ci_step,early_fse_slice_burst,signoff run signoff/fse_slice_burst.toml -j $(CI_JOBS) \
 	  --early $(BURST_BUILD)/fse_slice/place/place.def --out $(CI_OUT)/early_fse_slice_burst)
 	$(call ci_step,flow_fse_top_burst,$(MAKE) burst-top THREADS=8)
 	$(call ci_step,early_fse_top_burst,signoff run signoff/fse_top_burst.toml -j $(CI_JOBS) \
 	  --early $(BURST_BUILD)/fse_top/function_eco/function_eco.def --out $(CI_OUT)/early_fse_top_burst)
+	$(call ci_step,equiv_fse_slice_burst,$(MAKE) equiv LEVEL=fse_slice THREADS=4 $(BURST_ARGS))
+	$(call ci_step,equiv_fse_top_burst,$(MAKE) equiv LEVEL=fse_top THREADS=4 $(BURST_ARGS) \
+	  $(BURST_TOP_CHECK_ARGS))
 
-ci-netlist:
+ci-metal:
+	$(call ci_step,early_fse_top,signoff run signoff/fse_top.toml -j $(CI_JOBS) \
+	  --early $(BUILD)/fse_top/place/place.def --out $(CI_OUT)/early_fse_top)
+	$(call ci_step,flow_fse_top_metal,$(MAKE) metal-top THREADS=8)
+	$(call ci_step,frozen_fse_top_metal,signoff run signoff/fse_top_metal.toml -j $(CI_JOBS) \
+	  --only frozen --out $(CI_OUT)/frozen_fse_top_metal)
+	$(call ci_step,equiv_fse_top_metal,$(MAKE) equiv THREADS=4 $(METAL_ARGS) $(METAL_CHECK_ARGS))
 	$(call ci_step,equiv_fse_slice,$(MAKE) equiv LEVEL=fse_slice THREADS=4)
 	$(call ci_step,equiv_fse_top,$(MAKE) equiv LEVEL=fse_top THREADS=4)
 	$(call ci_step,scan_fse_slice,$(MAKE) scan-shift LEVEL=fse_slice)
 	$(call ci_step,scan_fse_top,$(MAKE) scan-shift LEVEL=fse_top)
-	$(call ci_step,equiv_fse_slice_burst,$(MAKE) equiv LEVEL=fse_slice THREADS=4 $(BURST_ARGS))
-	$(call ci_step,equiv_fse_top_burst,$(MAKE) equiv LEVEL=fse_top THREADS=4 $(BURST_ARGS) \
-	  $(BURST_TOP_CHECK_ARGS))
-	$(call ci_step,frozen_fse_top_metal,signoff run signoff/fse_top_metal.toml -j $(CI_JOBS) \
-	  --only frozen --out $(CI_OUT)/frozen_fse_top_metal)
-	$(call ci_step,equiv_fse_top_metal,$(MAKE) equiv THREADS=4 $(METAL_ARGS) $(METAL_CHECK_ARGS))
 
 ci-summary:
 	@passed=$$(grep -c '^pass' $(CI_RESULTS)); failed=$$(grep -c '^fail' $(CI_RESULTS)); \
