@@ -299,6 +299,16 @@ takes 22 minutes to the first top's sign-off, the three tops' runs
 this machine) and the own checks beside the last: five to five and three
 quarter hours.
 
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` on a clean checkout of commit 94aedad
+gave 29 passed and 0 failed in 65 minutes, with the burst and metal
+builds one after another. With them side by side once the base levels are
+built (commit 13ebc0e), a clean checkout of that commit gave 29 passed and
+0 failed in 46 minutes; the longest line is the base flows and the burst
+build with the burst top's early run (14 minutes).
+
 7. Own checks
 =============
 
