@@ -92,22 +92,29 @@ base's final DEF.
 ====================
 
 ``clk`` and ``cfg_clk`` are asynchronous. The next table gives the mean
-clock arrival at the registers behind the ``clk`` pin, from the final stage
-of the release 1.0 build (``build/<level>/final/final.log``).
+clock arrival at the registers of the delivered databases, from the final
+stage of the release 1.1 build and the metal change's timing report (runs,
+"Release 1.1 working build", section 2, and "The base top's metal change",
+section 5).
 
-=====================  ===========  ===========  ===========  ===========
-Registers              Base, SS     Base, FF     Burst, SS    Burst, FF
-=====================  ===========  ===========  ===========  ===========
-Top's own registers    393.3 ps     262.2 ps     393.8 ps     262.5 ps
-Slices' registers      400.7 ps     272.6 ps     389.7 ps     268.8 ps
-=====================  ===========  ===========  ===========  ===========
+============================================  ============  ============  ============  ============
+Registers                                     Base, SS      Base, FF      Burst, SS     Burst, FF
+============================================  ============  ============  ============  ============
+Top's own registers, from the top's pin       433.9 ps      287.7 ps      not recorded  not recorded
+Slice's own registers, from the slice's pin   275.0 ps      not recorded  not recorded  not recorded
+============================================  ============  ============  ============  ============
 
-The chip's tree must account for about 395 ps (SS) of insertion delay at
-the pin. The port budgets of the specification count from the register
-nearest the mean of the top's own registers, at each corner, and the flow
-writes its name to ``final/port_reference.txt``. The two revisions have
-different reference registers, so chip integration takes the one of the
-revision that it builds. Chip integration balances
+The figures marked as not recorded are not given in the runs of these
+databases. Every level's hand-off views hold its register mean at each
+corner (``views/<level>_ss.clock_mean``, ``_tt`` and ``_ff``), and chip
+integration reads them there. The chip's tree must account for the
+insertion delay of the top's own registers at the ``clk`` pin, which is
+433.9 ps at SS and 287.7 ps at FF in the base. In the burst revision it is
+the figure in the burst top's views. The port budgets of the specification
+count from the register nearest the mean of the top's own registers, at
+each corner, and the flow writes its name to ``final/port_reference.txt``.
+The two revisions have different reference registers, so chip integration
+takes the one of the revision that it builds. Chip integration balances
 the lookup block and the DMA block to that reference. In scan shift both
 clocks run at 10 ns with ``scan_en`` high and both resets held inactive.
 

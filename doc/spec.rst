@@ -628,9 +628,9 @@ whose root is driven by a buffer of its kind beside the pin (runs record
 024). The tree's wires are estimated on M5, and the SRAM clocks, each
 behind its ICG, are taken up their branches by whole buffer stages so that they lead the
 bank registers by about 50 ps at SS. Hold at the SRAM inputs is checked at
-FF and padded where the lead is short. The slice's mean register clock
-arrival is 237.7 ps at SS, 183.8 ps at TT and 154.4 ps at FF behind its
-pin; its views' run writes that mean beside each timing view.
+FF and padded where the lead is short. The base slice's mean register
+clock arrival is 275.0 ps at SS behind its pin, and its views' run writes
+the mean of each corner beside each timing view.
 
 The top feeds the slices from a trunk of SLVT BUFx16f cells: from the
 ``clk`` pin at mid-edge on the south side to a node below the slice row,
@@ -639,10 +639,11 @@ pins. The trunk is kept from repair. The top's own registers are clocked
 by the builder's tree behind delay buffers beside the pin, which set their
 mean on that of the slices' registers (pin arrival plus the slice's own
 mean). The global route and the last repair balance each slice again
-against the top's registers with delay buffers ahead of its pin. The
-top's registers sit at a mean latency of 393.3 ps at SS and 262.2 ps at
-FF, the slices' registers at 400.7 and 272.6 ps, and the top's port
-budgets count from the top's own mean (runs record 016).
+against the top's registers with delay buffers ahead of its pin. The base
+top's registers sit at a mean latency of 433.9 ps at SS and 287.7 ps at
+FF, and the top's port budgets count from the top's own mean (runs,
+"Release 1.1 working build", section 2, and "The base top's metal change",
+section 5).
 
 The first flops after the record pins stand at their pins, each behind
 its port buffer and two hold cells chosen for the window between setup at
