@@ -13,7 +13,8 @@ Tondela-FSE is delivered in two revisions with one outline and one pin
 list. The base revision keeps the statistics of the specification's
 sections 1 to 11. The burst revision adds the burst statistics of section 12
 (vector bits 383:356 and register 0x06) and reads 0x46534502 in its ID
-register, against 0x46534501 in the base. The next table lists what differs
+register. The base reads 0x46534511 after its metal change and 0x46534501
+before it (interface, section 4.2). The next table lists what differs
 between them in the layout.
 
 =============  =============================================  ==============================================
