@@ -491,21 +491,19 @@ revision's run-length logic.
 
 A slice is a portrait 1:1.2 rectangle. Its core is sized for the
 specification's 59% partition utilization, the standard-cell area over the
-core area less the SRAMs, on the routed base. The placed standard-cell area
-grows by the tree, hold buffers and repair on the way to the routed
-database, by 10.6% as measured in the runs record. The core area follows as
-placed area x 1.106 / 0.59 + 12 x 16.72 x 84.0 um2. The next table gives the
-figures.
+core area less the SRAMs, on the routed base. The routed standard-cell
+area is that of the first layout at 59%, and the core area follows as
+routed area / 0.59 + 12 x 16.72 x 84.0 um2, on whole sites and rows. The
+outline is the one frozen at base freeze. The next table gives the figures.
 
 =====================================  =======================
 Item                                   Value
 =====================================  =======================
-Placed standard-cell area              6,028 um2
-Routed standard-cell area (estimate)   6,667 um2
+Routed standard-cell area              6,822.3 um2
 SRAM area, 12 x 16.72 x 84.0 um        16,854 um2
-Core and die                           153.144 x 183.870 um
-Logic strips, 3                        17.608 um wide
-Band between the SRAM rows             15.870 um tall
+Core and die, 2,850 sites x 684 rows   153.900 x 184.680 um
+Logic strips, 3                        17.860 um wide
+Band between the SRAM rows             16.680 um tall
 =====================================  =======================
 
 The SRAMs stand in two rows of six, one flush with the north edge and one
@@ -534,12 +532,14 @@ at the pin (runs record 024).
 -------
 
 The top is a landscape 2:1 rectangle. The four slices stand in one row
-along the north edge, all in R0, with channels of 11.880 um between them.
+along the north edge, all in R0, with channels of 11.988 um between them.
 The macro placement puts a block on the 0.048 um grid of its pin tracks, so
 the slices' pitch is the largest multiple of both that grid and the 0.054 um
-site within 153.144 + 12 um, which is 382 x 0.432 = 165.024 um. The row sets
-the width, 4 x 153.144 + 3 x 11.880 = 648.216 um, and the ratio the height,
-324.000 um (1,200 rows), so the spine along the south is 140.130 um tall.
+site within 153.900 + 12 um, which is 384 x 0.432 = 165.888 um. The row sets
+the width, 4 x 153.900 + 3 x 11.988 = 651.564 um. The height is the row
+count nearest half the width that puts the slices' south edge where an M4
+and an M6 track of the top cross the middle of their pins, 324.810 um
+(1,203 rows), so the spine along the south is 140.130 um tall.
 The record pins
 stand on the spine's west edge with the distributor behind them. The slice
 links run east along the spine to each slice's mouths. The vector buffer's
