@@ -69,8 +69,10 @@ Two records of one flow on one port            Counted in port order. The gap of
 Records of one flow on different ports         Counted in the order in which the slice's arbiter
                                                takes them. That order is free between ports, so
                                                the statistics depend on it only through the
-                                               gaps, minima and maxima, and last timestamp.
-                                               Counts and byte sums are exact in any order.
+                                               gaps, minima and maxima, last timestamp, the
+                                               size histogram once a bin halves, and the run
+                                               fields. Counts and byte sums are exact in any
+                                               order.
 A record older than the flow's last            Gap 0. The record's timestamp becomes the last
 timestamp                                      timestamp. In the burst revision it starts a new
                                                run.
@@ -93,8 +95,10 @@ Records on a disabled port                     Dropped at the input, credit retu
 Each vector is three beats, beat 0 first, with ``axis_tlast`` on beat 2. The
 block follows AXI4-Stream: once ``axis_tvalid`` is high it stays high with
 ``axis_tdata`` and ``axis_tlast`` unchanged until ``axis_tready`` is high at
-a rising edge. ``axis_tvalid`` is low during and after ``rst_n`` until a
-vector is ready. While ``axis_tready`` is low, vectors wait in the vector
+a rising edge. ``axis_tvalid`` is low from the second ``clk`` rising edge
+after ``rst_n`` asserts until a vector is ready after the reset. A beat
+before that is void, and the host DMA block, reset by the same ``rst_n``,
+ignores it. While ``axis_tready`` is low, vectors wait in the vector
 buffer, drain links and drain registers, and then records back up through the
 credits. Nothing is lost. Vectors leave in the order given in the
 specification, section 3.4.
@@ -219,10 +223,16 @@ synchronized.
 ======================  ==================================================  ==================================================
 Port                    ``rst_n`` asserted (core reset)                     ``cfg_rst_n`` asserted alone
 ======================  ==================================================  ==================================================
-``rec_``                Every credit is void. ``rec_credit`` stays low      No effect.
-                        until initialisation ends, 8 pulses a port then.
-``axis_``               ``axis_tvalid`` low; a vector in transfer is        No effect.
-                        cut off.
+``rec_``                Every credit is void. ``rec_credit`` is low from    No effect.
+                        the second ``clk`` rising edge after ``rst_n``
+                        asserts until initialisation ends, 8 pulses a
+                        port then. A credit pulse before that is void,
+                        and the upstream block, reset by the same
+                        ``rst_n``, ignores it.
+``axis_``               ``axis_tvalid`` is low from the second ``clk``      No effect.
+                        rising edge after ``rst_n`` asserts, and a vector
+                        in transfer is cut off. A beat before that is
+                        void, and the host DMA block ignores it.
 ``cfg_``                ``cfg_ack`` low. A pending access completes         ``cfg_ack`` low. The core completes or drops
                         after initialisation.                               the access it holds without acknowledging it.
                                                                             The master may start a new access once the
