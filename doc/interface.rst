@@ -86,7 +86,9 @@ A record and a sweep of one flow               The order between them is free. E
 Flush under full-rate traffic on one flow      Every record is counted exactly once, in a
                                                drained vector or in the word left behind.
 Records on a disabled port                     Dropped at the input, credit returned at once,
-                                               counted in DROP_COUNT.
+                                               counted in DROP_COUNT. A dropped record is not
+                                               accepted. RECORD_COUNT does not count it, and it
+                                               neither loads nor pulls ``now``.
 =============================================  ==================================================
 
 3. AXI4-Stream export
@@ -128,7 +130,10 @@ falls. The master must not raise ``cfg_req`` again until ``cfg_ack`` is low.
 An access takes about 5 ``cfg_clk`` cycles (20 ns) from the rise of
 ``cfg_req`` to the rise of ``cfg_ack``, of which about 6 ``clk`` cycles are
 spent in the core. A write returns the register's
-new value on ``cfg_rdata``.
+new value on ``cfg_rdata``. The read data is taken one ``clk`` cycle after
+the access acts, so VECTOR_LEVEL may have moved by one (a clearing write that
+met level 256 can return level 255 with VECTOR_FULL set). ``cfg_clk`` may
+stop between accesses, with ``cfg_ack`` low, and runs through each reset.
 
 No register clears on read, so a repeated access is harmless. Registers are
 32 bits. A read of an address not in the map returns 0, and a write to it is
@@ -159,14 +164,18 @@ Addr     Name                Kind  Reset         Content
                                                  ignores writes
 0x07     NOW                 RO    0             ``now``, integer ns
 0x08+n   RECORD_COUNT n      RO    0             records accepted on port n, n 0 to 7,
-                                                 modulo 2^32
+                                                 modulo 2^32 (a dropped record is not
+                                                 accepted)
 0x10     DROP_COUNT          RO    0             records dropped on disabled ports
-0x11     VECTOR_COUNT        RO    0             vectors exported, modulo 2^32
+0x11     VECTOR_COUNT        RO    0             vectors whose last beat has been
+                                                 taken, modulo 2^32
 =======  ==================  ====  ============  =====================================
 
 With ``BANKS`` = 4 every flow address is served, so the block has no address
 error to count. VECTOR_LEVEL is the number of vectors in the vector buffer,
-from 0 to 256. A write to TIMEOUT_NS reaches the slices within 8 cycles of
+from 0 to 256. With the export stalled, one more vector waits in the
+output register and register slice, so K waiting vectors read K - 1, up to
+256. A write to TIMEOUT_NS reaches the slices within 8 cycles of
 the acknowledge; a sweep request that is already on its way uses the old
 value. In the burst revision a write to BURST_GAP_NS reaches the slices in
 the same way, and a record uses the value that its slice holds when the
@@ -200,6 +209,9 @@ Write to CONTROL or a slice register during    Takes effect for records and swee
 traffic                                        issued after it reaches the unit. The boundary
                                                is free within 8 cycles.
 Write of FLUSH = 1 during a flush pass         No effect.
+Write to SWEEP_INTERVAL                        The next request follows the previous one by the
+                                               new interval, or comes at once if that has
+                                               already passed.
 Read of a counter while it counts              Returns the value before or after the cycle's
                                                count. The order is free.
 Write of VECTOR_FULL = 1 that meets a cycle    VECTOR_FULL stays set, and the write returns it
@@ -233,10 +245,13 @@ Port                    ``rst_n`` asserted (core reset)                     ``cf
                         rising edge after ``rst_n`` asserts, and a vector
                         in transfer is cut off. A beat before that is
                         void, and the host DMA block ignores it.
-``cfg_``                ``cfg_ack`` low. A pending access completes         ``cfg_ack`` low. The core completes or drops
-                        after initialisation.                               the access it holds without acknowledging it.
-                                                                            The master may start a new access once the
-                                                                            reset has ended.
+``cfg_``                ``cfg_ack`` low. An access whose ``cfg_req`` is     ``cfg_ack`` low. The core completes or drops
+                        still high when initialisation ends is performed    the access it holds without acknowledging it.
+                        then and acknowledged, also one that was            The master may start a new access once the
+                        acknowledged before the reset, which is then        reset has ended.
+                        performed and acknowledged a second time. A
+                        write then holds its data instead of the reset
+                        value.
 Registers               Reset values, VECTOR_FULL clear.                    Unchanged, VECTOR_FULL included. A clearing
                                                                             write that the core had taken may or may not
                                                                             take effect (section 4.3).
