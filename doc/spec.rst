@@ -242,6 +242,12 @@ below 2^30 ns, so that no age or gap of a flow that is swept can alias.
 TIMEOUT_NS holds 30 bits and software keeps to this rule. At the reset values
 (100 ms, 1,024 cycles) a pass takes 777 us.
 
+The 8 sweep credits allow about one request every 1.5 cycles, so an
+interval below 2 gives that rate and a pass then takes about 1,540 cycles.
+A request also waits for a free issue slot of its bank, for up to 64 slots
+(section 4.2), and a flush pass can take about 33,000 cycles while records
+keep a bank busy.
+
 3.4 Drain merge, vector buffer and export
 -----------------------------------------
 
