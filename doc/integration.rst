@@ -93,25 +93,20 @@ base's final DEF.
 ====================
 
 ``clk`` and ``cfg_clk`` are asynchronous. The next table gives the mean
-clock arrival at the registers of the delivered databases, from the final
-stage of the release 1.1 build and the metal change's timing report (runs,
-"Release 1.1 working build", section 2, and "The base top's metal change",
-section 5).
+clock arrival from the ``clk`` pin at the registers of the delivered
+databases, from the final stage of the release 1.2 build (runs, "Release
+1.2 release run", section 4). The metal change leaves the base's figures
+unchanged.
 
-============================================  ============  ============  ============  ============
-Registers                                     Base, SS      Base, FF      Burst, SS     Burst, FF
-============================================  ============  ============  ============  ============
-Top's own registers, from the top's pin       433.9 ps      287.7 ps      not recorded  not recorded
-Slice's own registers, from the slice's pin   275.0 ps      not recorded  not recorded  not recorded
-============================================  ============  ============  ============  ============
+=====================  ===========  ===========  ===========  ===========
+Registers              Base, SS     Base, FF     Burst, SS    Burst, FF
+=====================  ===========  ===========  ===========  ===========
+Top's own registers    433.9 ps     287.7 ps     434.6 ps     288.2 ps
+Slices' registers      438.8 ps     297.8 ps     440.7 ps     299.7 ps
+=====================  ===========  ===========  ===========  ===========
 
-The figures marked as not recorded are not given in the runs of these
-databases. Every level's hand-off views hold its register mean at each
-corner (``views/<level>_ss.clock_mean``, ``_tt`` and ``_ff``), and chip
-integration reads them there. The chip's tree must account for the
-insertion delay of the top's own registers at the ``clk`` pin, which is
-433.9 ps at SS and 287.7 ps at FF in the base. In the burst revision it is
-the figure in the burst top's views. The port budgets of the specification
+The chip's tree must account for about 434 ps (SS) and 288 ps (FF) of
+insertion delay at the pin in either revision. The port budgets of the specification
 count from the register nearest the mean of the top's own registers, at
 each corner, and the flow writes its name to ``final/port_reference.txt``.
 The two revisions have different reference registers, so chip integration
