@@ -49,6 +49,7 @@ module fse_cfg_front (
   // --------------------------------------------------------------------------
 
   logic        request_q;
+  logic        cfg_req_q;
   logic        rise;
   logic        hold_clk;
   logic        hold_write_q;
@@ -63,9 +64,15 @@ module fse_cfg_front (
     end
   end
 
-  // The holding registers have no reset and stay frozen while the port is in
-  // reset, so a core that is still performing an access sees stable values.
-  assign rise = cfg_req && !request_q && port_rst_n;
+  // The holding registers copy the lines only where cfg_req itself rises, so
+  // a request held through a reset is performed again with its own access.
+  // cfg_req_q has no reset, so that a request raised while the port
+  // synchronizer still holds the reset is copied too.
+  always_ff @(posedge cfg_clk) begin
+    cfg_req_q <= cfg_req;
+  end
+
+  assign rise = cfg_req && !cfg_req_q;
 
   fse_clock_gate u_hold_gate (
     .clk         (cfg_clk),
@@ -111,8 +118,9 @@ module fse_cfg_front (
     end
   end
 
-  // Either reset takes the acknowledge low at once, ahead of the next edge
-  assign cfg_ack   = ack_q && core_run && port_rst_n;
+  // ack_q takes either reset at its next edge, so cfg_ack changes only on
+  // cfg_clk
+  assign cfg_ack   = ack_q;
   assign cfg_rdata = rdata_q;
 
 endmodule

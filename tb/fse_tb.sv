@@ -115,6 +115,7 @@ module fse_tb;
   logic         ack_prev;
   logic         req_prev;
   realtime      reset_time;
+  realtime      cfg_rise_time;
 
   // Register port driven edge by edge
   bit           cfg_manual = 1'b0;
@@ -280,6 +281,17 @@ module fse_tb;
       cfg_rst_count++;
   end
 
+  // cfg_ack is an output on cfg_clk, so it changes only at a rising edge,
+  // whatever a reset does between edges
+  always @(posedge cfg_clk)
+    cfg_rise_time = $realtime;
+
+  always @(cfg_ack)
+    if (cfg_judge)
+      assert (cfg_clk === 1'b1 && $realtime == cfg_rise_time)
+      else fail($sformatf("cfg_ack went %b %0.3f ns after the last cfg_clk rising edge, between edges",
+                          cfg_ack, $realtime - cfg_rise_time));
+
   // --------------------------------------------------------------------------
   // Record ports, credits and the bound of now
   // --------------------------------------------------------------------------
@@ -387,14 +399,14 @@ module fse_tb;
   // Register port
   // --------------------------------------------------------------------------
 
-  // No acknowledge while a domain is in reset, and none without a request
+  // No acknowledge after a rising edge in reset, and none without a request
   always @(negedge cfg_clk) begin
     if (cfg_trace)
       $display("%t cfg req %b write %b addr %02h ack %b rdata %08h rst %b%b", $realtime,
                cfg_req, cfg_write, cfg_addr, cfg_ack, cfg_rdata, rst_n, cfg_rst_n);
     if (cfg_judge) begin
-      if ((rst_n === 1'b0 || cfg_rst_n === 1'b0) && $realtime > reset_time && cfg_ack !== 1'b0)
-        fail("cfg_ack high while a domain is in reset");
+      if ((rst_n === 1'b0 || cfg_rst_n === 1'b0) && cfg_rise_time > reset_time && cfg_ack !== 1'b0)
+        fail("cfg_ack high after a cfg_clk rising edge in reset");
       if (cfg_ack === 1'b1 && ack_prev === 1'b0 && req_prev !== 1'b1)
         fail("cfg_ack rose without a request");
       if (cfg_rst_n === 1'b1 && cfg_ack !== 1'b0 && cfg_ack !== 1'b1)
@@ -1255,7 +1267,8 @@ module fse_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // resets: each reset alone and both, in mid-traffic
+  // resets: a held request and a high cfg_ack at each reset, then each
+  // reset alone and both in mid-traffic
   // --------------------------------------------------------------------------
 
   task automatic check_reset_values(string where);
@@ -1271,6 +1284,135 @@ module fse_tb;
     end
   endtask
 
+  // The master reads ID and keeps cfg_req high, puts a write of TIMEOUT_NS
+  // on the lines once cfg_ack has risen, and holds cfg_req through
+  // cfg_rst_n, alone or with rst_n. Only the read may be performed again,
+  // so no register changes. The master drops cfg_req 200 clk cycles after
+  // the core can take the request again, which with rst_n is after
+  // initialisation.
+  task automatic held_request(bit core);
+    string     where;
+    bit [31:0] id;
+    logic      ack_last;
+    int        acks;
+    int        waited;
+
+    where = core ? "both resets, cfg_req held" : "cfg_rst_n, cfg_req held";
+    id    = regs.read(M_ADDR_ID);
+    while (cfg_ack !== 1'b0)
+      @(negedge cfg_clk);
+    cfg_req   <= 1'b1;
+    cfg_write <= 1'b0;
+    cfg_addr  <= M_ADDR_ID;
+    cfg_wdata <= $urandom;
+    waited = 0;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+    end while (cfg_ack !== 1'b1 && waited < 4000);
+    if (cfg_ack !== 1'b1 || cfg_rdata !== id)
+      fail($sformatf("%s: read of ID gave cfg_ack %b and %08h", where, cfg_ack, cfg_rdata));
+
+    repeat (2) @(negedge clk);
+    cfg_write <= 1'b1;
+    cfg_addr  <= M_ADDR_TIMEOUT_NS;
+    cfg_wdata <= 32'h0000_1234;
+    repeat (2) @(negedge cfg_clk);
+    #(0.9);
+    reset_time = $realtime;
+    if (core)
+      core_reset_assert();
+    cfg_rst_n = 1'b0;
+    #(RESET_NS);
+    cfg_rst_n = 1'b1;
+    if (core)
+      core_reset_release();
+
+    acks     = 0;
+    ack_last = cfg_ack;
+    waited   = 0;
+    while (waited < 200) begin
+      @(negedge clk);
+      if (port_live)
+        waited++;
+      if (cfg_ack === 1'b1 && ack_last !== 1'b1) begin
+        acks++;
+        if (cfg_rdata !== id)
+          fail($sformatf("%s: cfg_ack rose again with %08h on cfg_rdata, only the read of ID (%08h) may be performed again",
+                         where, cfg_rdata, id));
+      end
+      ack_last = cfg_ack;
+    end
+    cfg_req <= 1'b0;
+    waited = 0;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+    end while (cfg_ack !== 1'b0 && waited < 4000);
+    note($sformatf("%s: %0d acknowledges after the reset", where, acks));
+    check_reset_values(where);
+  endtask
+
+  // cfg_ack is high for a read whose request is held, and one reset
+  // asserts alone 1.7 ns after the rising edge that raised cfg_ack. cfg_ack
+  // falls at the next rising edge and stays low while the reset lasts. The
+  // read is then performed again.
+  task automatic ack_at_reset(bit port);
+    string     which;
+    bit [31:0] id;
+    realtime   rose_at;
+    int        waited;
+
+    which = port ? "cfg_rst_n" : "rst_n";
+    id    = regs.read(M_ADDR_ID);
+    while (cfg_ack !== 1'b0)
+      @(negedge cfg_clk);
+    cfg_req   <= 1'b1;
+    cfg_write <= 1'b0;
+    cfg_addr  <= M_ADDR_ID;
+    cfg_wdata <= $urandom;
+    @(posedge cfg_ack);
+    rose_at = $realtime;
+    #(1.7);
+    if (port) begin
+      reset_time = $realtime;
+      cfg_rst_n  = 1'b0;
+    end else begin
+      core_reset_assert();
+    end
+
+    #(0.01);
+    if (cfg_ack !== 1'b1)
+      fail($sformatf("%s alone: cfg_ack fell %0.3f ns after the cfg_clk rising edge, %0.3f ns before the next",
+                     which, reset_time - rose_at, rose_at + 4.0 - reset_time));
+    @(posedge cfg_clk);
+    #(0.01);
+    if (cfg_ack !== 1'b0)
+      fail($sformatf("%s alone: cfg_ack high after the first cfg_clk rising edge in reset", which));
+    #(RESET_NS - ($realtime - reset_time));
+    if (port) begin
+      cfg_rst_n = 1'b1;
+    end else begin
+      core_reset_release();
+      wait (port_live);
+    end
+
+    waited = 0;
+    while (cfg_ack !== 1'b1 && waited < 4000) begin
+      @(negedge cfg_clk);
+      waited++;
+    end
+    if (cfg_ack !== 1'b1 || cfg_rdata !== id)
+      fail($sformatf("%s alone: held read of ID gave cfg_ack %b and %08h after the reset", which, cfg_ack, cfg_rdata));
+    cfg_req <= 1'b0;
+    waited = 0;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+    end while (cfg_ack !== 1'b0 && waited < 4000);
+    check_reset_values($sformatf("%s alone, cfg_ack high", which));
+  endtask
+
   task automatic run_resets();
     bit [31:0] data;
     bit        done;
@@ -1278,6 +1420,10 @@ module fse_tb;
 
     ready_percent = 80;
     check_reset_values("power-up");
+    held_request(1'b0);
+    held_request(1'b1);
+    ack_at_reset(1'b0);
+    ack_at_reset(1'b1);
     reg_write(M_ADDR_TIMEOUT_NS, 32'd1000);
     reg_write(M_ADDR_SWEEP_INTERVAL, 32'd3);
     start_feeders(2, 300, 16);
@@ -1357,12 +1503,22 @@ module fse_tb;
           begin
             @(negedge cfg_clk);
             #(0.15 + 1.7 * step);
-            seen = cfg_ack_seen;
-            case (kind)
-              0: core_reset();
-              1: cfg_reset();
-              default: both_reset();
-            endcase
+
+            // cfg_ack can still reach the master until the first rising
+            // edge in reset
+            fork
+              begin
+                case (kind)
+                  0: core_reset();
+                  1: cfg_reset();
+                  default: both_reset();
+                endcase
+              end
+              begin
+                @(posedge cfg_clk);
+                seen = cfg_ack_seen;
+              end
+            join
           end
         join
 
