@@ -96,7 +96,7 @@ The planned pipeline passes every check. The figures below come from one
 ===============  ==========  ============  ========  ==================
 Run              States      Rules fired   Time      Result
 ===============  ==========  ============  ========  ==================
-bank_pipeline    5,787,564   17,352,084    110 s     no error, 7 covers
+bank_pipeline    5,787,564   17,352,084    115 s     no error, 7 covers
 ===============  ==========  ============  ========  ==================
 
 The model was cut twice to stay under five minutes. With flows as plain
@@ -179,22 +179,30 @@ may resolve to the old value once, so a change takes two or three edges to
 pass. Reset synchronisers assert at once and release through both stages.
 
 The master raises cfg_req with address, write flag and data, holds them
-until cfg_ack rises, then drops cfg_req and waits for cfg_ack to fall. At
-each cfg_rst_n the master either abandons its access, as a master on
-cfg_rst_n does, or keeps cfg_req high. The register file has two registers
-of one bit, cleared by the core reset. Initialisation takes two clk edges.
+until cfg_ack rises, then drops cfg_req, at once or later, and waits for
+cfg_ack to fall. While it keeps cfg_req high after cfg_ack, its lines carry
+a write that differs from its access. A master that keeps cfg_req through a
+reset holds it until cfg_ack rises again (constant ``KEEP_HOLD``). At each
+cfg_rst_n the master either abandons its access, as a master on cfg_rst_n
+does, or keeps cfg_req high. The register file has two registers of one
+bit, cleared by the core reset. Initialisation takes two clk edges.
 
 The front end's states are given in the next table.
 
 ============  =============================================================
 State         Behaviour
 ============  =============================================================
-Idle          Takes cfg_req into the holding registers and goes busy.
+Idle          Goes busy while cfg_req is high.
 Busy          Drives the request into clk. When the synchronised
               acknowledge rises, registers cfg_rdata and goes acknowledged.
 Acknowledged  Drives cfg_ack high. When cfg_req falls, goes closing.
 Closing       Waits for the synchronised acknowledge to fall, then idle.
 ============  =============================================================
+
+The holding registers copy the lines at every cfg_clk edge at which cfg_req
+is high and was low at the edge before, in reset as well, so a request held
+through a reset keeps its access. cfg_ack is the acknowledged state itself,
+a register on cfg_clk, which either reset leaves at its first cfg_clk edge.
 
 The core takes the synchronised request by level after initialisation,
 performs the access, loads its read data and raises its acknowledge at one
@@ -225,10 +233,11 @@ Data                 cfg_ack never reaches the master for an access that the
                      flag and data, and a read returns the data the core read.
                      A write is never performed with data other than those of
                      the access it belongs to, so a repeated write is harmless.
-Ownership            The master never sees cfg_ack while either reset is
-                     asserted. Credits held or in flight, records in flight or
-                     buffered, and credits not yet issued never exceed the 8
-                     buffer entries.
+Ownership            The master never sees cfg_ack at a cfg_clk edge after the
+                     first edge of a reset, and cfg_ack never changes at a clk
+                     edge or at the assertion of a reset. Credits held or in
+                     flight, records in flight or buffered, and credits not
+                     yet issued never exceed the 8 buffer entries.
 Deadlock             Once no further reset asserts, every access completes and
                      the upstream block regains every credit (two liveness
                      properties).
@@ -240,8 +249,9 @@ Unexpected message   An acknowledge at an idle front end, cfg_ack at an idle
 
 Covers confirm that the run reaches an access pending through a core reset,
 cfg_rst_n while the core holds an access, a master that keeps its request
-through cfg_rst_n, an acknowledged read, a full record buffer and a core
-reset with records in the buffer.
+through cfg_rst_n, one that keeps cfg_req and changed lines through
+cfg_rst_n, cfg_ack high at the first edge of a reset, an acknowledged read,
+a full record buffer and a core reset with records in the buffer.
 
 2.3 Size and result
 ~~~~~~~~~~~~~~~~~~~
@@ -252,43 +262,54 @@ The planned design passes every check. The figures below come from the same
 ==================  ==========  ============  ========  ==================
 Run                 States      Rules fired   Time      Result
 ==================  ==========  ============  ========  ==================
-handshake_register  1,392,752   5,435,932     183 s     no error, 6 covers
-handshake_credit    14,580      63,504        2 s       no error, 6 covers
+handshake_register  1,569,224   5,905,992     188 s     no error, 8 covers
+handshake_credit    14,580      63,504        1 s       no error, 8 covers
 ==================  ==========  ============  ========  ==================
 
 ``make model-margins`` runs the register port with shorter resets. It passes
-with cfg_rst_n held for 2 cfg_clk edges (1,149,984 states, 95 s) and with
-rst_n held for one edge of each clock (549,440 states, 56 s).
+with cfg_rst_n held for 2 cfg_clk edges (1,323,040 states, 156 s) and with
+rst_n held for one edge of each clock (634,112 states, 59 s).
 
 2.4 Faulty rules and assumptions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``VARIANT`` selects a faulty rule, and two more runs break an assumption.
+``VARIANT`` selects a faulty rule, and three more runs break an assumption.
 ``make model-faults`` requires each to fail with the message in the next
-table. The counterexamples are summarised here and given edge by edge in the
-directed cases of section 4.
+table. The counterexamples are summarised here, and those of runs 1 to 6 are
+given edge by edge in the directed cases of section 4.
 
 =============  ===================================  ==========================  ======================================================
 Run            Faulty rule or assumption            Check that fails            Counterexample
 =============  ===================================  ==========================  ======================================================
-1              no rst_n synchroniser into cfg_clk   cfg_ack seen during reset   a read is performed and acknowledged, rst_n asserts
-                                                                                while the acknowledge crosses, and cfg_ack rises
+1              no rst_n synchroniser into cfg_clk   cfg_ack after an edge in    a read is performed, rst_n asserts while the
+                                                    reset                       acknowledge crosses, and cfg_ack rises in the reset
 2              holding address and data cleared     write with other data       a write to address 0 of data 1 is taken, cfg_rst_n
                by cfg_rst_n                                                     asserts, and the core performs it with the cleared
                                                                                 address and data
 3              new request taken before the         acknowledge at idle         after a read, the front end goes idle when cfg_req
                acknowledge has fallen                                           falls, and the old acknowledge arrives there
-4              request taken on its rising edge,    access never completes      a read raised while rst_n is asserted stays high
+4              request taken on its rising edge,    access never completes      a write raised while rst_n is asserted stays high
                through synchroniser flops without                               through the release, so the core sees no rising edge
                reset
 5              upstream block not reset by rst_n    credits exceed entries      rst_n asserts after power-up, the upstream keeps its
                                                                                 credits and the block issues 8 more
 6              credits issued after power-up only   upstream never regains      rst_n asserts after power-up and no credits return
                                                     credits
+7              cfg_ack gated by the outputs of the  cfg_ack between edges       a read is acknowledged, and rst_n asserting between
+               reset synchronisers                                              two cfg_clk edges takes cfg_ack low at once
+8              lines copied whenever an idle front  write with other data       a read is acknowledged, the master keeps cfg_req
+               end takes cfg_req                                                through cfg_rst_n with a write on the lines, and the
+                                                                                front end copies the write after the release
+9              rise of cfg_req taken only while     cfg_ack for an access not   a read raised in the first cfg_clk cycle after
+               the port synchroniser is released    performed                   cfg_rst_n is not copied, and the core performs the
+                                                                                access that the holding registers held before
 ratio0         no clk edge required between two     acknowledge at idle         clk stops during cfg_rst_n, and after the release the
                cfg_clk edges                                                    core performs the dropped request
 cfg_rst1       cfg_rst_n of one cfg_clk cycle       acknowledge at idle         the core has not yet seen the request fall when the
                                                                                 front end leaves reset
+keep_drop      a master that keeps cfg_req through  cfg_req dropped before      a read is acknowledged at the first edge of cfg_rst_n,
+               a reset may drop it at any time      cfg_ack                     is taken again after the release, and the master
+                                                                                drops cfg_req before its cfg_ack
 =============  ===================================  ==========================  ======================================================
 
 Runs 1 and 2 are the two faults of Tondela-FSE plan review, R4. Issuing the
@@ -313,6 +334,16 @@ following conditions, which the specification must state.
   and by the synchronisers beyond this model, which it does not test.
 - The core must take a request by its level, or clear the request
   synchroniser with its reset (run 4).
+- cfg_ack must be a register on cfg_clk, not one gated by the reset
+  synchronisers' outputs, or it changes between cfg_clk edges (run 7).
+- The holding registers must copy the lines only where cfg_req rises, and
+  also while the port synchroniser still holds the reset. Copied whenever
+  the front end takes cfg_req, they let a request kept through cfg_rst_n
+  perform the lines that the master has put on since cfg_ack (run 8).
+  Copied only outside the reset, they miss an access raised in the first
+  cfg_clk cycle after it (run 9).
+- A master that keeps cfg_req through a reset must hold it until cfg_ack
+  rises again, since the access is taken again (run keep_drop).
 
 2.6 Left out
 ~~~~~~~~~~~~
@@ -321,24 +352,23 @@ The model leaves out the following.
 
 - Skew between the bits of address, write data and read data. These cross
   as qualified data and are taken as stable while the handshake holds them.
-- A reset that asserts within the setup window of a cfg_clk edge. cfg_ack
-  falls at once when either reset asserts, so it falls asynchronously to
-  cfg_clk, and a master that samples it in that window may see either value
-  or a metastable one. The model places every reset change between edges.
-  This is a weakness of the plan that the specification must either accept
-  or remove by registering the gated acknowledge.
+- A reset that asserts within the setup window of a cfg_clk edge. The model
+  places every reset change between edges. The reset synchronisers assert at
+  once, so a register that takes their output as its reset, cfg_ack among
+  them, may take the reset at that edge or at the next.
+- Lines after cfg_ack other than one write that differs from the access.
+  That write is what a front end that copied them would perform wrongly.
 - Metastability beyond one extra edge of delay.
 - More than two registers of one bit, the register map, and
   initialisation longer than two clk edges.
 - More than one record port, the per-slice queues and the slice link.
 
 Some checks were never seen to fail, because in every faulty rule tried an
-earlier check fires first. They are cfg_ack for an access the core did not
-perform, cfg_rdata that differs from the data read, cfg_ack at an idle
-master, cfg_req falling before cfg_ack, a record at a full buffer or at a
-block in reset, and a credit at an upstream block in reset or holding every
-credit. In the bank model the two checks on the model's own bookkeeping of
-expected drains were never seen to fail.
+earlier check fires first. They are cfg_rdata that differs from the data
+read, cfg_ack at an idle master, a record at a full buffer or at a block in
+reset, and a credit at an upstream block in reset or holding every credit.
+In the bank model the two checks on the model's own bookkeeping of expected
+drains were never seen to fail.
 
 3 Decisions
 -----------
@@ -381,20 +411,26 @@ Register port and credit link:
 
 10. A master on cfg_rst_n abandons its access at that reset, and the block
     accepts a master that keeps cfg_req high through it. The access is then
-    taken again, and a write may be performed twice with the same data.
+    taken again from the holding registers, which copy the lines only where
+    cfg_req rises, also in reset, so a write may be performed twice with the
+    same data and never with the lines that the master has put on since
+    cfg_ack rose. A master that keeps cfg_req high through a reset holds it
+    until cfg_ack rises again.
 11. The front end drops its request into clk when the synchronised
     acknowledge rises, drops cfg_ack when cfg_req falls, and takes a new
     request only when idle, which it enters only with the synchronised
     acknowledge low.
 12. cfg_rdata is registered on cfg_clk from the core's read data at the edge
     at which the synchronised acknowledge is seen.
-13. cfg_ack is the acknowledge register gated by the outputs of the two
-    reset synchronisers on cfg_clk (cfg_rst_n and rst_n), which assert at
-    once.
+13. cfg_ack is the acknowledge register itself, on cfg_clk. Either reset
+    clears it at the first cfg_clk edge after it asserts, through the outputs
+    of the two reset synchronisers (cfg_rst_n and rst_n), which assert at
+    once. The master may see cfg_ack at that edge, for an access that the
+    core performed before the reset, and at no later edge of the reset.
 14. While the core's reset is seen on cfg_clk, the acknowledge synchroniser
-    is held clear, an acknowledged access goes to closing without reaching
-    the master, and a busy access stays busy. An access still requested is
-    performed after initialisation.
+    is held clear, an acknowledged access goes to closing at the first edge,
+    and a busy access stays busy. An access still requested is performed
+    after initialisation.
 15. The acknowledge synchroniser is cleared by either reset, the request
     synchroniser by the core reset.
 16. The core takes a request by its level, only after initialisation, and
@@ -421,6 +457,13 @@ Every faulty rule runs on one thread, so its trace is the same from run to
 run, except bank run 4 and handshake run 4, which need four threads to end
 within five minutes. Their traces can differ between runs (the handshake one
 did, by one clk edge in two places), and any of them serves as the case.
+Handshake runs 7 to 9 and keep_drop are not among the directed cases, since
+the replay's master drops cfg_req as soon as it sees cfg_ack. The top
+bench's resets run has cases of its own for runs 7 and 8: a request held
+through each reset with a write on the lines, and cfg_ack checked against
+the cfg_clk edges when each reset asserts. Its accesses in the first
+cfg_clk cycle after a reset, and those of the reset_cfg_cycles run, stand
+for run 9.
 
 The bank cases run in the slice bench's ``model_cases`` run, on every bank
 and from both issue phases, with each operation sent in the planned cycle.
@@ -440,7 +483,7 @@ Target              Runs
 ==================  =========================================================
 model               the planned design, three runs, about five minutes
 model-faults        the faulty rules and broken assumptions, each of which
-                    must fail with its own message, about nine minutes
+                    must fail with its own message, about twelve minutes
 model-margins       the register port with shorter resets, which must pass
 model-cases         model-faults, then writes the directed cases
 ==================  =========================================================

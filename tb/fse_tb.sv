@@ -1730,8 +1730,12 @@ module fse_tb;
       if (first_flag == 0)
         fail($sformatf("%s: event '%s' not understood", name, events[e]));
       for (int w = first_flag; w < words.size(); w++)
-        $display("%s: %s at event %0d is not reproduced, the simulator has no metastability",
-                 name, words[w], e);
+        if (words[w] == "send" || words[w] == "leave")
+          $display("%s: %s at event %0d is not reproduced, the case carries no records",
+                   name, words[w], e);
+        else
+          $display("%s: %s at event %0d is not reproduced, the simulator has no metastability",
+                   name, words[w], e);
     end
   endtask
 
@@ -1848,11 +1852,11 @@ module fse_tb;
         if (only != "" && only != name)
           continue;
         case (v)
-          // case handshake_v1: a read is acknowledged, then rst_n asserts
-          // before the next cfg_clk edge
+          // case handshake_v1: a read is performed, then rst_n asserts
+          // while the acknowledge crosses into cfg_clk
           1: trace = {"clk x12, cfg, clk x1, cfg, clk x1, cfg, clk x1, cfg, clk x1, rst_n high, ",
                       "cfg_rst_n high, cfg, clk x1, cfg read addr 0, clk x1, cfg, clk x3, cfg, clk x1, ",
-                      "cfg, clk x1, cfg, clk x1, rst_n low, cfg"};
+                      "cfg, clk x1, rst_n low, cfg, clk x1, cfg"};
           // case handshake_v2: a write is taken, then cfg_rst_n asserts
           // while the master keeps its request
           2: trace = {"clk x12, cfg, clk x1, cfg, clk x1, cfg, clk x1, cfg, clk x1, rst_n high, ",
@@ -1863,12 +1867,10 @@ module fse_tb;
           3: trace = {"clk x12, cfg, clk x1, cfg, clk x1, cfg, clk x1, cfg, clk x1, rst_n high, ",
                       "cfg_rst_n high, cfg, clk x1, cfg read addr 0, clk x1, cfg, clk x3, cfg, clk x1, ",
                       "cfg, clk x1, cfg, clk x1, cfg, clk x1, cfg, clk x1, cfg"};
-          // case handshake_v4: an abandoned write, then a read raised
-          // while rst_n is asserted, which must complete after it
-          4: trace = {"clk x5, cfg, clk x1, cfg, clk x1, cfg, clk x1, cfg, clk x1, cfg_rst_n high, ",
-                      "cfg, clk x1, cfg write addr 0 data 1, clk x1, cfg, clk x1, ",
-                      "cfg_rst_n low (master abandons), cfg, clk x1, cfg, clk x1, cfg, clk x1, cfg, ",
-                      "clk x1, rst_n high, rst_n low, clk x9, cfg_rst_n high, cfg read addr 0 cfg-rst-late"};
+          // case handshake_v4: a write raised while rst_n is asserted
+          // again, which must complete after it
+          4: trace = {"clk x11, cfg, clk x1, cfg, clk x1, cfg, clk x1, cfg, clk x1, cfg_rst_n high, ",
+                      "cfg, clk x1, rst_n high, rst_n low, cfg write addr 0 data 0"};
           // case handshake_v5: rst_n asserts again shortly after its
           // release; no port may get more than 8 credits
           5: trace = {"clk x13, cfg, clk x1, cfg, clk x1, cfg, clk x1, cfg, rst_n high, clk x5, ",
@@ -1876,8 +1878,8 @@ module fse_tb;
           // case handshake_v6: rst_n asserts again while credits return;
           // every port must regain its 8 credits
           default:
-             trace = {"clk x13, cfg, clk x1, cfg, clk x1, cfg, clk x1, cfg, rst_n high, clk x9, ",
-                      "rst_n low, cfg_rst_n high, cfg"};
+             trace = {"clk x13, cfg, clk x1, cfg, clk x1, cfg, clk x1, cfg, rst_n high, clk x12, ",
+                      "clk send, rst_n low, cfg"};
         endcase
         // The release of rst_n in case 4 is undone before any clk edge, so
         // its form after initialisation would repeat it

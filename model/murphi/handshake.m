@@ -24,13 +24,21 @@ const
   -- 0 checks the register port, 1 the record credit link of one port
   LINK        : 0;
 
+  -- 1: a master that keeps cfg_req high through a reset after its cfg_ack
+  -- holds it until cfg_ack rises again, since the access is taken again.
+  -- 0 lets it drop cfg_req at any time.
+  KEEP_HOLD   : 1;
+
   -- 0 is the planned design. The others are faulty rules that must fail:
   -- 1 has no rst_n synchroniser into cfg_clk,
   -- 2 clears the holding address and write data with cfg_rst_n,
   -- 3 takes a new request before the acknowledge has fallen,
   -- 4 takes a request on its rising edge, through unreset synchroniser flops,
   -- 5 leaves the upstream block out of rst_n,
-  -- 6 issues credits after power-up only, not after a later core reset.
+  -- 6 issues credits after power-up only, not after a later core reset,
+  -- 7 gates cfg_ack with the reset synchronisers, so it falls between edges,
+  -- 8 copies the lines whenever an idle front end takes cfg_req,
+  -- 9 takes a rise of cfg_req only while the port synchroniser is released.
   VARIANT     : 0;
 
 type
@@ -40,7 +48,7 @@ type
   credit_t : 0..CREDITS;
   init_t   : 0..INIT_EDGES;
 
-  master_t : enum { M_IDLE, M_REQ, M_DONE };
+  master_t : enum { M_IDLE, M_REQ, M_KEEP, M_DONE };
   front_t  : enum { FE_IDLE, FE_BUSY, FE_ACKED, FE_CLOSING };
   core_t   : enum { C_IDLE, C_ACK };
 
@@ -76,6 +84,7 @@ var
   m_state          : master_t;
   m_access         : access_t;
   m_tag            : tag_t;
+  m_cut            : boolean;
   m_in_reset       : boolean;
   m_performed      : boolean;
   m_read_value     : data_t;
@@ -85,6 +94,7 @@ var
   core_rst_cfg     : sync_t;
   ack_sync         : sync_t;
   fe_state         : front_t;
+  req_seen         : boolean;
   cfg_rdata        : data_t;
   hold             : access_t;
   hold_tag         : tag_t;
@@ -159,15 +169,47 @@ begin
   return VARIANT != 1 & !core_rst_cfg.second;
 end;
 
--- cfg_ack pin: held low while either domain is in reset
+-- cfg_ack pin: the acknowledged state, a register on cfg_clk
 function CfgAck() : boolean;
 begin
-  return fe_state = FE_ACKED & cfg_rst_sync.second & !CoreResetSeen();
+  if VARIANT = 7 then
+    return fe_state = FE_ACKED & cfg_rst_sync.second & !CoreResetSeen();
+  endif;
+  return fe_state = FE_ACKED;
 end;
 
 function CfgReq() : boolean;
 begin
-  return m_state = M_REQ;
+  return m_state = M_REQ | m_state = M_KEEP;
+end;
+
+-- A master that keeps cfg_req after its cfg_ack may drop it at any time,
+-- unless a reset has cut in since, and then once cfg_ack has risen again
+function MayDrop() : boolean;
+begin
+  return m_state = M_KEEP
+       & (KEEP_HOLD = 0 | !m_cut | CfgAck() & !rst_asserted & !cfg_rst_asserted);
+end;
+
+procedure AckSteady(before : boolean);
+begin
+  if CfgAck() != before then
+    error "cfg_ack changed between cfg_clk edges";
+  endif;
+end;
+
+-- The lines carry the access until cfg_ack rises. A master that keeps
+-- cfg_req then puts on them a write that differs from its access.
+procedure TakeLines();
+begin
+  hold := m_access;
+  if m_state = M_KEEP then
+    hold.data  := (m_access.write & m_access.addr = 0 ? 1 - m_access.data : 0);
+    hold.write := true;
+    hold.addr  := 0;
+  endif;
+  hold_tag    := m_tag;
+  hold_source := m_access;
 end;
 
 function CreditsOwned() : 0..6*CREDITS;
@@ -343,6 +385,7 @@ var
   ack_in    : boolean;
   ack_out   : boolean;
   req_in    : boolean;
+  rise      : boolean;
   core_ack  : boolean;
 begin
   fe_reset  := !cfg_rst_sync.second;
@@ -352,9 +395,9 @@ begin
   req_in    := CfgReq();
   core_ack  := core_state = C_ACK;
 
-  -- Master
-  if ack_out & (rst_asserted | cfg_rst_asserted) then
-    error "cfg_ack seen during a reset";
+  -- Master. cfg_ack may still be high at the first edge of a reset.
+  if ack_out & ((rst_asserted & rst_cfg_edges > 0) | (cfg_rst_asserted & cfg_rst_edges > 0)) then
+    error "cfg_ack high after a cfg_clk edge in reset";
   endif;
   if !m_in_reset then
     switch m_state
@@ -379,13 +422,25 @@ begin
         if !m_access.write & cfg_rdata != m_read_value then
           error "cfg_rdata differs from the data the core read";
         endif;
-        m_state := M_DONE;
+        m_state := M_KEEP;
+        m_cut   := rst_asserted | cfg_rst_asserted;
+      endif;
+    case M_KEEP:
+      if ack_out & !rst_asserted & !cfg_rst_asserted then
+        m_cut := false;
       endif;
     case M_DONE:
       if !ack_out then
         m_state := M_IDLE;
       endif;
     endswitch;
+  endif;
+
+  -- Holding registers, which copy the lines where cfg_req rises, also in reset
+  rise     := req_in & !req_seen & (VARIANT != 9 | !fe_reset);
+  req_seen := req_in;
+  if rise & VARIANT != 8 then
+    TakeLines();
   endif;
 
   -- Front end
@@ -400,10 +455,10 @@ begin
       undefine cfg_rdata;
     endif;
     if fe_state = FE_IDLE & req_in then
-      hold        := m_access;
-      hold_tag    := m_tag;
-      hold_source := m_access;
-      fe_state    := FE_BUSY;
+      if VARIANT = 8 then
+        TakeLines();
+      endif;
+      fe_state := FE_BUSY;
     endif;
   else
     SyncData(ack_sync, core_ack, ack_late);
@@ -413,10 +468,10 @@ begin
         error "acknowledge reaches an idle front end";
       endif;
       if req_in then
-        hold        := m_access;
-        hold_tag    := m_tag;
-        hold_source := m_access;
-        fe_state    := FE_BUSY;
+        if VARIANT = 8 then
+          TakeLines();
+        endif;
+        fe_state := FE_BUSY;
       endif;
     case FE_BUSY:
       if !req_in then
@@ -470,6 +525,7 @@ ruleset write : boolean; addr : addr_t; data : data_t do
     m_state      := M_IDLE;
     undefine m_access;
     undefine m_tag;
+    m_cut        := false;
     m_in_reset   := true;
     undefine m_performed;
     undefine m_read_value;
@@ -478,6 +534,7 @@ ruleset write : boolean; addr : addr_t; data : data_t do
     ClearSync(core_rst_cfg);
     ClearSync(ack_sync);
     fe_state := FE_IDLE;
+    req_seen := false;
     undefine cfg_rdata;
     hold.write := write & LINK = 0;
     hold.addr  := (LINK = 0 ? addr : 0);
@@ -520,8 +577,12 @@ ruleset req_late : boolean; rst_late : boolean; up_late : boolean;
     & (send -> LINK = 1 & up_credits > 0)
     & (leave -> LINK = 1 & buffer > 0)
   ==>
+  var
+    ack_before : boolean;
   begin
+    ack_before := CfgAck();
     ClkEdge(req_late, rst_late, up_late, send, leave);
+    AckSteady(ack_before);
   end;
 end;
 
@@ -550,8 +611,14 @@ end;
 rule "rst_n asserted"
   !rst_asserted & !calm
 ==>
+var
+  ack_before : boolean;
 begin
+  ack_before    := CfgAck();
   rst_asserted  := true;
+  if m_state = M_KEEP then
+    m_cut := true;
+  endif;
   rst_clk_edges := 0;
   rst_cfg_edges := 0;
   ClearSync(core_rst_sync);
@@ -559,6 +626,7 @@ begin
   if VARIANT != 1 then
     ClearSync(core_rst_cfg);
   endif;
+  AckSteady(ack_before);
 end;
 
 rule "rst_n released"
@@ -575,7 +643,10 @@ ruleset abandon : boolean do
   rule "cfg_rst_n asserted"
     LINK = 0 & !cfg_rst_asserted & !calm
   ==>
+  var
+    ack_before : boolean;
   begin
+    ack_before       := CfgAck();
     cfg_rst_asserted := true;
     cfg_rst_edges    := 0;
     ClearSync(cfg_rst_sync);
@@ -586,7 +657,11 @@ ruleset abandon : boolean do
     if abandon then
       m_in_reset := true;
       m_state    := M_IDLE;
+      m_cut      := false;
+    elsif m_state = M_KEEP then
+      m_cut := true;
     endif;
+    AckSteady(ack_before);
   end;
 end;
 
@@ -597,6 +672,15 @@ begin
   cfg_rst_asserted := false;
   cfg_rst_edges    := 0;
   m_in_reset       := false;
+end;
+
+-- The master drops cfg_req between edges, right after its cfg_ack or later
+rule "master drops cfg_req"
+  LINK = 0 & MayDrop()
+==>
+begin
+  m_state := M_DONE;
+  m_cut   := false;
 end;
 
 rule "no further resets"
@@ -629,6 +713,12 @@ cover "cfg_rst_n while the core holds an access"
 
 cover "master keeps its request through cfg_rst_n"
   LINK != 0 | (cfg_rst_asserted & m_state = M_REQ & !m_in_reset);
+
+cover "master keeps cfg_req and changed lines through cfg_rst_n"
+  LINK != 0 | (cfg_rst_asserted & m_state = M_KEEP);
+
+cover "cfg_ack high at the first edge of a reset"
+  LINK != 0 | (CfgAck() & ((rst_asserted & rst_cfg_edges = 0) | (cfg_rst_asserted & cfg_rst_edges = 0)));
 
 cover "read acknowledged"
   LINK != 0 | (m_state = M_DONE & !m_access.write);

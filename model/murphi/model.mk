@@ -86,14 +86,18 @@ model-faults:
 	$(call model_fault,bank_v5,bank_pipeline,VARIANT=5,read and write meet at the SRAM port register)
 	$(call model_fault,bank_v6,bank_pipeline,VARIANT=6,drained word differs from the reference)
 	$(call model_fault,bank_v7,bank_pipeline,VARIANT=7,drain register overwritten while full)
-	$(call model_fault,handshake_v1,handshake,VARIANT=1,cfg_ack seen during a reset)
+	$(call model_fault,handshake_v1,handshake,VARIANT=1,cfg_ack high after a cfg_clk edge in reset)
 	$(call model_fault,handshake_v2,handshake,VARIANT=2,write performed with data other than its access)
 	$(call model_fault,handshake_v3,handshake,VARIANT=3,acknowledge reaches an idle front end)
 	$(call model_fault,handshake_v4,handshake,VARIANT=4,$(REGISTER_LIVENESS),$(THREADS))
 	$(call model_fault,handshake_v5,handshake,VARIANT=5 LINK=1,invariant "credits never exceed buffer entries" failed)
 	$(call model_fault,handshake_v6,handshake,VARIANT=6 LINK=1,$(CREDIT_LIVENESS))
+	$(call model_fault,handshake_v7,handshake,VARIANT=7,cfg_ack changed between cfg_clk edges)
+	$(call model_fault,handshake_v8,handshake,VARIANT=8,write performed with data other than its access)
+	$(call model_fault,handshake_v9,handshake,VARIANT=9,cfg_ack for an access the core did not perform with its data)
 	$(call model_fault,handshake_ratio0,handshake,RATIO=0,acknowledge reaches an idle front end)
 	$(call model_fault,handshake_cfg_rst1,handshake,CFG_RST_MIN=1,acknowledge reaches an idle front end)
+	$(call model_fault,handshake_keep_drop,handshake,KEEP_HOLD=0,cfg_req dropped before cfg_ack)
 
 # ----------------------------------------------------------------------------
 # Reset lengths below the planned minimums that still pass
