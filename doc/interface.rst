@@ -257,8 +257,17 @@ Registers               Reset values, VECTOR_FULL clear.                    Unch
                                                                             take effect (section 4.3).
 ======================  ==================================================  ==================================================
 
-``cfg_ack`` is the acknowledge register gated by both resets, so it falls as
-soon as either reset asserts, not on a ``cfg_clk`` edge.
+``cfg_ack`` is a register on ``cfg_clk`` and changes only at its rising
+edges. It falls at the first rising edge after either reset asserts and stays
+low while the reset lasts. The master may still see it high at that edge, for
+an access that the core performed before the reset.
+
+A master that keeps ``cfg_req`` high through either reset has its access
+performed again after the reset, with the address, write flag and data that
+were on the lines when ``cfg_req`` rose, whatever the lines have carried since
+``cfg_ack`` rose. Such a master holds ``cfg_req`` until ``cfg_ack`` rises
+again. If it drops ``cfg_req`` while the access is being performed again, the
+late ``cfg_ack`` of that access can arrive after its next access has started.
 
 The minimum reset lengths are 16 ``clk`` and 4 ``cfg_clk`` cycles for
 ``rst_n``, and 4 ``cfg_clk`` cycles for ``cfg_rst_n``. Initialisation takes

@@ -274,20 +274,23 @@ the order is set by the slice's drain arbiter (section 4.5).
 The protocol is a four-phase request/acknowledge, given in the interface
 document. A front end on ``cfg_clk`` registers ``cfg_req`` and, on its rise,
 copies ``cfg_addr``, ``cfg_write`` and ``cfg_wdata`` into holding registers
-that no reset clears. The registered request is synchronized into ``clk``
-with two stages. The register file sits in the ``clk`` domain and performs
-the access once, when it sees the request rise while initialisation is done.
-It then loads the read data into a holding register and raises its
-acknowledge, which returns through two stages on ``cfg_clk``. Address, write
-data and read data cross as qualified data, held stable by the handshake.
-``rst_n`` is also synchronized into ``cfg_clk``, asserting at once, and
-``cfg_ack`` is held low while either domain is in reset. The core takes a request by
-its level, so an access raised during a core reset completes once the core
-has left reset. The handshake needs ``clk`` to run while ``cfg_rst_n`` is
+that no reset clears. The rise is taken from a second register of
+``cfg_req`` that no reset clears either, so that a request held through a
+reset keeps its access (interface, section 5). The registered request is
+synchronized into ``clk`` with two stages. The register file sits in the
+``clk`` domain and performs the access once, when it sees the request rise
+while initialisation is done. It then loads the read data into a holding
+register and raises its acknowledge, which returns through two stages on
+``cfg_clk``. Address, write data and read data cross as qualified data, held
+stable by the handshake. ``rst_n`` is also synchronized into ``cfg_clk``,
+asserting at once, and ``cfg_ack`` is the acknowledge register, which takes
+either reset at its next ``cfg_clk`` edge. The core takes a request by its
+level, so an access raised during a core reset completes once the core has
+left reset. The handshake needs ``clk`` to run while ``cfg_rst_n`` is
 asserted, with at least one ``clk`` edge between two ``cfg_clk`` edges; the
-planned clocks give five. Slice registers are
-written over the ``ctl_`` bus, which broadcasts each write of TIMEOUT_NS and
-BURST_GAP_NS to the four slices.
+planned clocks give five. Slice registers are written over the ``ctl_`` bus,
+which broadcasts each write of TIMEOUT_NS and BURST_GAP_NS to the four
+slices.
 
 The base revision's metal change adds STATUS.VECTOR_FULL and moves the ID
 from 0x46534501 to 0x46534511. The burst revision does not take the change,
