@@ -15,13 +15,13 @@
 # in its place.
 #
 # Existing nets, as synthesis of the base named them:
-#   _18083_  write strobe (perform_q and write_q)
-#   _38080_  addr_q is STATUS (0x02)
-#   _38060_  addr_q is not ID (0x00)
+#   _18032_  write strobe (perform_q and write_q)
+#   _38315_  addr_q is STATUS (0x02)
+#   _38306_  addr_q is not ID (0x00)
 
 # VECTOR_FULL flag with its scan mux
 cell  vector_full    DFFHQNx1  CLK=clock:u_cfg_regs.busy_q  D=new:scan_d  QN=new:vector_full_n
-cell  clear_sel_n    NAND2x1   A=net:_18083_  B=net:_38080_  Y=new:clear_sel_n
+cell  clear_sel_n    NAND2x1   A=net:_18032_  B=net:_38315_  Y=new:clear_sel_n
 cell  clear          NOR2x1    A=new:clear_sel_n  B=reg:u_cfg_regs.wdata_q[3]/QN  Y=new:clear
 cell  keep           NOR2x1    A=new:vector_full_n  B=new:clear  Y=new:keep
 cell  keep_n         INVx1     A=new:keep  Y=new:keep_n
@@ -35,10 +35,10 @@ pin   u_cfg_regs.perform_q/SI  new:vector_full_n
 # STATUS bit 3 of the read data
 drive d:u_cfg_regs.read_data_q[3]  new:read_value3
 cell  full_or_level  NAND2x1   A=new:vector_full_n  B=tree:u_vector_buffer.count_q[8]/QN:+  Y=new:full_or_level
-cell  status3_n      AOI21x1   A1=net:_38080_  A2=new:full_or_level  B=new:read_value3  Y=new:status3_n
+cell  status3_n      AOI21x1   A1=net:_38315_  A2=new:full_or_level  B=new:read_value3  Y=new:status3_n
 cell  status3        INVx1     A=new:status3_n  Y=d:u_cfg_regs.read_data_q[3]
 
 # ID bit 4 of the read data
 drive d:u_cfg_regs.read_data_q[4]  new:read_value4
 cell  read4_n        INVx1     A=new:read_value4  Y=new:read4_n
-cell  read4          NAND2x1   A=new:read4_n  B=net:_38060_  Y=d:u_cfg_regs.read_data_q[4]
+cell  read4          NAND2x1   A=new:read4_n  B=net:_38306_  Y=d:u_cfg_regs.read_data_q[4]
