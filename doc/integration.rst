@@ -93,22 +93,27 @@ base's final DEF.
 ====================
 
 ``clk`` and ``cfg_clk`` are asynchronous. The next table gives the mean
-clock arrival from the ``clk`` pin at the registers of the delivered
-databases, from the final stage of the release 1.2 build (runs, "Release
-1.2 release run", section 4). The metal change leaves the base's figures
+clock arrival from the ``clk`` pin at the registers, from the final stage of
+each top (runs record 030, section 5): release 1.1's databases, and the tops
+that this tree builds, which differ from them in the register port's front
+end (specification, section 3.5). The metal change leaves the base's figures
 unchanged.
 
-=====================  ===========  ===========  ===========  ===========
-Registers              Base, SS     Base, FF     Burst, SS    Burst, FF
-=====================  ===========  ===========  ===========  ===========
-Top's own registers    433.9 ps     287.7 ps     434.6 ps     288.2 ps
-Slices' registers      438.8 ps     297.8 ps     440.7 ps     299.7 ps
-=====================  ===========  ===========  ===========  ===========
+===========  =====================  ========  ========  =========  =========
+Tops         Registers              Base, SS  Base, FF  Burst, SS  Burst, FF
+===========  =====================  ========  ========  =========  =========
+Release 1.1  Top's own registers    433.9 ps  287.7 ps  434.6 ps   288.2 ps
+Release 1.1  Slices' registers      438.8 ps  297.8 ps  440.7 ps   299.7 ps
+This tree    Top's own registers    422.9 ps  280.0 ps  423.0 ps   280.0 ps
+This tree    Slices' registers      436.4 ps  295.8 ps  424.7 ps   289.2 ps
+===========  =====================  ========  ========  =========  =========
 
-The chip's tree must account for about 434 ps (SS) and 288 ps (FF) of
-insertion delay at the pin in either revision. The port budgets of the specification
-count from the register nearest the mean of the top's own registers, at
-each corner, and the flow writes its name to ``final/port_reference.txt``.
+The chip's tree must account for the top's own mean as insertion delay at
+the pin, in either revision: about 434 ps (SS) and 288 ps (FF) for release
+1.1, and about 423 ps and 280 ps for this tree's tops. The port budgets of
+the specification count from the register nearest the mean of the top's own
+registers, at each corner, and the flow writes its name to
+``final/port_reference.txt``.
 The two revisions have different reference registers, so chip integration
 takes the one of the revision that it builds. Chip integration balances
 the lookup block and the DMA block to that reference. In scan shift both

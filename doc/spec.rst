@@ -37,16 +37,16 @@ Export rate                    1 vector every 3 cycles (450 M vectors/s)
 SRAMs                          51 ``fakeram_256x128`` (4 x 12 + 3)
 Levels                         ``fse_slice`` (hardened, 4 copies), ``fse_top``
 Modes                          ``func``; ``shift`` (both clocks 10 ns)
-Standard cells, placed         34,633 a slice, 44,828 top, 183,360 in all
-Standard cells, routed         37,575 a slice, 48,604 top, 198,904 in all
+Standard cells, placed         34,633 a slice, 45,631 top, 184,163 in all
+Standard cells, routed         37,575 a slice, 48,344 top, 198,644 in all
 =============================  ==============================================
 
 The plan gave about 62,000 placed instances a slice and 280,000 for the
-block. The counts above are those of the base's delivered databases
-(runs, "Release 1.1 working build", section 2), without fill, taps and
-spare cells, with ``BANKS`` at the top of its range and the function
-complete, and they replace the planned size; nothing was added to reach a
-size. Synthesis gives 31,106 cells a slice and 38,334 at the top.
+block. The counts above are those of the base levels that this tree builds
+(runs record 030, section 3), without fill, taps and spare cells, with
+``BANKS`` at the top of its range and the function complete, and they
+replace the planned size; nothing was added to reach a size. Synthesis
+gives 31,094 standard cells a slice and 38,610 at the top.
 
 2. Data formats
 ===============
@@ -642,7 +642,8 @@ FF and padded where the lead is short. The slice's mean register clock
 arrival behind its pin is 275.0 ps at SS and 177.8 ps at FF with the
 driving cell of its constraints (276.9 and 179.6 ps in the burst
 revision). The views' run leaves that cell out and writes the mean beside
-each timing view (268.0, 207.1 and 174.0 ps at SS, TT and FF in the base).
+each timing view (268.0, 207.1 and 174.0 ps at SS, TT and FF in the base;
+runs record 030, section 5).
 
 The top feeds the slices from a trunk of SLVT BUFx16f cells: from the
 ``clk`` pin at mid-edge on the south side to a node below the slice row,
@@ -652,16 +653,19 @@ by the builder's tree behind delay buffers beside the pin, which set their
 mean on that of the slices' registers (pin arrival plus the slice's own
 mean). The global route and the last repair balance each slice again
 against the top's registers with delay buffers ahead of its pin. The
-top's registers sit at a mean latency of 433.9 ps at SS and 287.7 ps at
-FF, the slices' registers at 438.8 and 297.8 ps, and the top's port
-budgets count from the top's own mean (runs, "Release 1.2 release run",
-section 4).
+top's registers sit at a mean latency of 422.9 ps at SS and 280.0 ps at
+FF, the slices' registers at 436.4 and 295.8 ps, and the top's port
+budgets count from the top's own mean (runs record 030, section 5, which
+also gives release 1.1's figures and the burst revision's).
 
 The first flops after the record pins stand at their pins, each behind
 its port buffer and two hold cells chosen for the window between setup at
-SS and hold at FF, which the 5% derates on about 434 ps of latency narrow
+SS and hold at FF, which the 5% derates on about 423 ps of latency narrow
 to about 20 ps. They hang on a branch of their own from the ``clk`` pin,
-tuned so that they lead the top's mean by about 5 ps at SS.
+tuned at global route to lead the top's mean by 5 ps at SS. The last repair
+moves that mean, so in the base that this tree builds they end 2.4 ps after
+it at SS and 6.7 ps after it at FF, with the record inputs' setup and hold
+met by 7.8 and 5.7 ps at the final stage (runs record 030, section 5).
 
 12. Burst revision
 ==================
