@@ -134,9 +134,11 @@ four-state check reads it once.
 4. Results
 ==========
 
-The runs below were made on a copy applied by apply.sh, in a build folder
-outside the checkout, with the simulator at seed 1 and four threads. The
-table gives each run's last lines.
+The runs below were made on a copy applied by apply.sh to the sources of
+release 1.1 (commit 3f39b5b), before the register port's front end was
+changed, in a build folder outside the checkout, with the simulator at
+seed 1 and four threads. The table gives each run's last lines. The
+sign-off run of the level on this tree's base is in runs record 030.
 
 =====================================  ======================================================================
 Run                                    Result
@@ -234,7 +236,11 @@ or a net's driver onto a new net. It was written from the patched RTL, and
 the equivalence checks prove the final netlist against the patched RTL's
 synthesis. The script finds each register, net and buffer-tree branch that
 the list names, and takes for each cell the free spare of its master
-nearest to what the cell connects to. The next table gives the cells.
+nearest to what the cell connects to. The list names three existing nets
+as synthesis of this tree's base names them; ``edits_release_1_1.txt``
+names them as synthesis of release 1.1's base did, and is the list that
+``make metal-flow`` applies at commit 3f39b5b (the build and CI here do
+not read it). The next table gives the cells.
 
 ==============  =========  ==================================================
 Role            Master     Function
@@ -263,13 +269,15 @@ which the floorplan check and the scan shift simulation follow through the
 mux. ``make metal-scan-fault`` swaps the mux's select pins and sees both
 fail.
 
-Only the nets that the edit touches are routed again: 15 new nets, the 12
-existing nets that gain or lose a pin, and the tie nets of the four islands
-used. The new nets run on M2 and M3. The existing nets keep their wires,
-and the router joins the new pins where those wires run, on M4 to M7 for
-some of them, and trims what reached a lost pin. Runs record 029 gives the
-routing, the timing through every used spare, the mask layers that differ
-from the base top (``make metal-gds-compare``) and the sign-off run.
+Only the nets that the edit touches are routed again: on this tree's
+base, 15 new nets, the 12 existing nets that gain or lose a pin, and the
+tie nets of the three islands used. The new nets run on M1 to M3. The
+existing nets keep their wires, and the router joins the new pins where
+those wires run and trims what reached a lost pin, so the masks M1 to M6
+and V1 to V5 differ from the base top (``make metal-gds-compare``). Runs
+record 030 gives the spares, the routing and the sign-off run on this
+tree's base, and runs record 029 those of release 1.1's base with the
+timing through every used spare.
 
 6. Open
 =======
