@@ -266,6 +266,18 @@ handshake_register  1,569,224   5,905,992     188 s     no error, 8 covers
 handshake_credit    14,580      63,504        1 s       no error, 8 covers
 ==================  ==========  ============  ========  ==================
 
+On the slower machine of runs record 030, ``make model``,
+``make model-faults`` and ``make model-margins`` failed: each stopped at
+its first run over the five-minute limit (``handshake_register``,
+``bank_v4`` and ``handshake_cfg_rst2``), and the runs after it in the
+same target did not run. The runs that ``make`` did not finish were then
+made outside it with a 25-minute limit and the same models: the planned
+design and the margins
+ended with no error found, and each faulty rule failed with its own
+message, but ``handshake_register`` took 335 s, ``bank_v4`` 378 s and
+``handshake_v4`` 504 s. The five-minute limit stands, and on that
+machine the targets fail.
+
 ``make model-margins`` runs the register port with shorter resets. It passes
 with cfg_rst_n held for 2 cfg_clk edges (1,323,040 states, 156 s) and with
 rst_n held for one edge of each clock (634,112 states, 59 s).

@@ -39,19 +39,19 @@ fse_top,bench_random_records_per_cycle,3.5507
 fse_top,bench_records_per_cycle,4
 fse_top,bench_workload_from_ns,767.4
 fse_top,bench_workload_to_ns,2989.6
-fse_top,cell_area_um2,9356.69
+fse_top,cell_area_um2,9336.77
 fse_top,core_area_um2,90600
 fse_top,die_area_um2,211635
 fse_top,excepted_endpoints,308
 fse_top,exceptions,10
-fse_top,hold_slack_ns,0.000911
+fse_top,hold_slack_ns,0.005426
 fse_top,max_delays_ns,0.74074
 fse_top,period_ns,0.74074
-fse_top,power_mw,533.961
-fse_top,setup_slack_ns,0.011384
-fse_top,synth_cells,38327
-fse_top,timed_endpoints,63874
-fse_top,wire_length_um,725031
+fse_top,power_mw,534.252
+fse_top,setup_slack_ns,0.010111
+fse_top,synth_cells,38610
+fse_top,timed_endpoints,63878
+fse_top,wire_length_um,722028
 fse_top_burst,bench_cycles,13790
 fse_top_burst,bench_export_vectors_per_cycle,0.3333
 fse_top_burst,bench_random_max_backlog,5
