@@ -11,15 +11,136 @@ hardened slice partitions (`fse_slice`) under a top level (`fse_top`), with
 
 ![Routed top level](doc/img/fse_top.png)
 
-The picture shows the routed top level of release 1.1, from the working
-build (runs record 027) whose final DEFs the release run rebuilt byte for
-byte (runs record 028), drawn by `make pictures LEVEL=fse_top PICTURE_WIDTH=1200`:
-the four slices in a row along the north edge with 11.988 um channels, and
-the spine below them with the record pins on the west edge, the
-distributor and links, and the vector buffer's three SRAMs at the east end
-beside the AXI4-Stream pins. The magenta boxes are the spare cell islands.
-The supply straps are left out of the drawing. `doc/img/fse_slice.png`
-shows the slice the same way.
+The picture shows the routed top level that this tree builds, from the
+record run of runs record 030, drawn by `make pictures LEVEL=fse_top
+PICTURE_STAGES=final PICTURE_WIDTH=1200`: the four slices in a row along
+the north edge with 11.988 um channels, and the spine below them with the
+record pins on the west edge, the distributor and links, and the vector
+buffer's three SRAMs at the east end beside the AXI4-Stream pins. The
+magenta boxes are the spare cell islands. The supply straps are left out
+of the drawing. `doc/img/fse_slice.png` shows the slice the same way.
+Release 1.1's top is drawn in the same file at commit 3f39b5b.
+
+## Register port mend
+
+This tree differs from release 1.1, and from release 1.2's change, in the
+register port's front end, which every top shares. It mends two faults
+that those databases keep:
+
+- A master that kept `cfg_req` high through `cfg_rst_n` (alone or with
+  `rst_n`) and had put other lines on the pins once `cfg_ack` rose, as the
+  interface allows, had those lines taken as a new access after the
+  reset: a read of ID followed on the lines by a write of TIMEOUT_NS
+  wrote TIMEOUT_NS. The rise of `cfg_req` is now taken from a register
+  of `cfg_req` that no reset clears, so a request held through a reset
+  is performed again with its own access.
+- `cfg_ack` fell between `cfg_clk` edges when either reset asserted. It
+  is now the acknowledge register itself and changes only at a `cfg_clk`
+  rising edge.
+
+The interface (section 5) and the specification (section 3.5) give the
+mended behaviour, and the model checks (`make model`) cover a master that
+changes its lines once `cfg_ack` has risen. The top bench's resets run
+fails on the old front end and passes on the new one in all three tops.
+The slices are unchanged and rebuild release 1.1's final DEFs byte for
+byte; the base, burst and metal tops are new layouts of the changed RTL,
+made by the same flow, with the metal edit list naming the mended base's
+nets.
+
+**The mended base top and both slices are signed off in a record run;
+the mended burst and metal tops are built and pass their own checks, but
+have no sign-off run yet, and no release run has been made.** On a clean
+checkout of commit ead4bb6 with `build/` empty, `make signoff THREADS=8`
+ran on 2026-12-27 with `--record`: fse_slice (28 checks passed),
+fse_slice_burst (29) and fse_top (29) gave SIGNOFF PASS. The base
+top's run took 4 h 20 min on this machine, so the run's two last steps,
+the burst and metal tops' runs one after the other, did not fit in the
+time left and were taken out before they started; the own checks of all
+three builds ran beside the base top's run instead, and passed. The sign-off command's
+slack and electrical checks, run alone on the burst and metal tops with
+`--only` (SIGNOFF PARTIAL, which is no sign-off), passed on both, and so
+did the metal level's frozen check. Runs
+record 030 gives each run's lines and times. `runs/signoff/` holds the
+record run's excerpts of fse_slice, fse_slice_burst and fse_top; its
+excerpts of fse_top_burst and fse_top_metal are still those of release
+1.1's release run and of the metal level's working build on release 1.1
+(runs records 028 and 029).
+
+The next table gives the targets against the record run's figures,
+beside release 1.1's base top. Figures marked as an own check come from
+the record run's own checks, those marked as the final stage from the
+flow's final report, and those marked as the slack check alone from the
+sign-off command's slack check run with `--only`, which is no sign-off.
+
+| Target | Specification | fse_top, release 1.1 | fse_top | fse_top_burst | fse_top_metal |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | release PASS, 30 checks | PASS, 29 checks (`--record`) | no run | no run |
+| Core clock, setup at SS | 740.74 ps, slack >= 0 | +11.4 ps | +10.1 ps | +11.5 ps (slack check alone) | +10.1 ps (slack check alone) |
+| Hold | slack >= 0 | +0.9 ps | +5.4 ps | +3.9 ps (slack check alone) | +5.4 ps (slack check alone) |
+| Records a cycle, workload run | >= 4.0 | 4.0 (bench) | 4.0 (bench) | no run | no run |
+| Static IR drop a rail | 2.2% top | 1.041% | 1.040% | no run | no run |
+| Power, full-load traffic | | 534.0 mW | 534.3 mW | no run | no run |
+| SLVT share of cells | <= 35% | 13.7% (own check) | 11.7% (own check) | 11.5% (own check) | 11.7% (own check) |
+| Router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 router (final stage) | 0 router (final stage) |
+| Line and branch coverage | 90% | 100% and 99.3% | 100% and 99.3% | no run | no run |
+| Mutants caught | 85% and 70% | 93.3% and 95.0% | 96.7% and 95.0% | no run | no run |
+| Equivalence of the final netlist | proven | pass (own check) | pass (own check) | pass (own check) | pass, against the patched RTL's synthesis (own check) |
+| Flat timing across the levels | slack >= 0 | +10.4 ps setup, +3.4 ps hold (own check) | +7.8 ps setup, +5.7 ps hold (own check) | +8.0 ps setup, +0.6 ps hold (own check) | +7.8 ps setup, +5.7 ps hold (own check) |
+| Spare cells | an island within 40 um of every cell (section 9.3) | 106 islands, 1,378 cells, 33.1 um | 112 islands, 1,456 cells, 32.8 um | as the base | 1,441 free and 15 used |
+| Routed standard cells of the top | | 48,604 | 48,344 | 48,840 | 48,344 |
+
+![Used spares and rerouted nets of the metal top](doc/img/fse_top_metal.png)
+
+The picture shows the register file's corner of the metal level on the
+mended base, drawn by `make metal-picture PICTURE_WIDTH=900` from the
+record run: the cells' outlines, the wires of the 30 nets that the edit
+routed again and nothing else, and the 15 used spares as olive boxes.
+The edit took its spares from islands `spare_cfg_regs_0`, `_1` and `_4`,
+whose farthest load is 44.1 um away (`read4`), and rewired 11 masks, M1
+to M6 and V1 to V5 (`make metal-gds-compare`); V6 and every layer above
+it are the base's (runs record 030, section 8).
+
+For a chip built from release 1.1: a master that keeps `cfg_req` high
+through `cfg_rst_n` must keep `cfg_write`, `cfg_addr` and `cfg_wdata` as
+they were when it raised `cfg_req` until `cfg_ack` rises again, and a
+master that samples `cfg_ack` without a synchronizer must assert either
+reset only while `cfg_ack` is low.
+
+Open items of this tree:
+
+- The mended burst and metal tops have no sign-off run, and no release
+  run has been made of the mended tops. On the machine of runs record 030
+  the base top's run took 4 h 20 min, and two top runs do not fit side by
+  side in its memory. The sign-off command's slack and electrical checks
+  pass on both tops when run alone: +11.5 ps setup and +3.9 ps hold at
+  the burst top, the base top's figures at the metal top.
+- The burst top's worst hold end, a scan hop into the burst revision's
+  register `u_cfg_regs.burst_gap_q[0]`, reads +0.6 ps at SS in the flow's
+  final stage and in flat timing (release 1.1's burst top: +5.1 ps).
+- `make model`, `make model-faults` and `make model-margins` failed on
+  the machine of runs record 030, each at its first run over the
+  five-minute limit. Run outside `make` with a longer limit, every run
+  ended as it should, in up to 504 s (`handshake_v4`; model check notes,
+  section 2.3).
+- A master that keeps `cfg_req` high through a reset must hold it until
+  `cfg_ack` rises again: if it drops `cfg_req` while the access is
+  performed again, the late `cfg_ack` can arrive after its next access has
+  started. The model's `keep_drop` run shows it. The interface states it
+  as a rule for the master (section 5); the front end does not guard
+  against it.
+- The record input flops' branch is tuned at global route to lead the
+  top's register mean by 5 ps at SS, and the last repair moves that mean:
+  the flops end 2.4 ps after it at SS in both mended tops. The record
+  inputs' setup and hold are met at the base top's sign-off and in the
+  flat timing of all three tops.
+- In the mended base the slices' registers sit 13.5 ps after the top's own
+  register mean at SS (4.9 ps in release 1.1).
+- The integration notes give the clock figures of both release 1.1 and
+  this tree, since chip integration needs the ones of the database that
+  it takes.
+- Release 1.1's other open items stand, except its worst hold end: the
+  vector buffer's SRAM input is no longer the worst, and the mended base's
+  worst hold at sign-off is +5.4 ps.
 
 ## Release 1.2
 
@@ -36,19 +157,21 @@ slices, with the base top's limits. The frozen RTL, the base flow and the
 burst revision are unchanged, and the four release 1.1 levels rebuild
 their final DEFs byte for byte (runs record 029).
 
-![Used spares and rerouted nets of the metal top](doc/img/fse_top_metal.png)
+The picture of the change on release 1.1's base, drawn by `make
+metal-picture PICTURE_WIDTH=900` from the working build of runs record
+029, is `doc/img/fse_top_metal.png` at commit 3f39b5b: the 31 nets that
+the edit routed again and the 15 used spares. The picture in this
+README's first section shows the same change on the mended base.
 
-The picture shows the register file's corner of the metal top, drawn by
-`make metal-picture PICTURE_WIDTH=900` from the working build of runs
-record 029: the cells' outlines, the wires of the 31 nets that the edit
-routed again and nothing else, and the 15 used spares as olive boxes.
-
-**Release 1.2 is not released yet.** The working build of the metal
+**Release 1.2 is not released.** The working build of the metal
 level, made from commit 34c1324, gave SIGNOFF PASS at `fse_top_metal`
 with 30 checks passed (runs record 029), and its own checks passed, but
-the release run (`make signoff RELEASE=1` on a clean checkout with all
-five levels) has not been made. `runs/signoff/fse_top_metal.txt` is an
-excerpt of that run's report.
+no release run (`make signoff RELEASE=1` on a clean checkout with all
+five levels) has been made. The change as described in this section is
+made on release 1.1's base and runs at commit 3f39b5b, whose metal edit
+list names the nets of release 1.1's synthesis; that base keeps the
+register port's two faults (section "Register port mend" above). This
+tree makes the same change on the mended base.
 
 The next table gives the targets against the measured figures of
 `fse_top_metal` in the working build's sign-off run, beside `fse_top` in
@@ -339,7 +462,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make metal-flow` | the metal sources from the patch and the metal level by the spare-cell edit on the routed base top, in `build/metal/`; `make handoff LEVEL=fse_top_metal` writes its views |
 | `make own-checks-metal` | the own checks of the metal level, and `make metal-report` (timing through each used spare) |
 | `make metal-scan-fault`, `make metal-gds-compare`, `make metal-picture` | the scan check and scan shift seen failing with the scan mux's select swapped; the mask layers that differ from the base top; the picture of the used spares and rerouted nets |
-| `make model` | the model checks of the bank pipeline and the handshakes (outside CI) |
+| `make model` | the model checks of the bank pipeline and the handshakes (outside CI; needs rumur, Debian package `rumur`) |
 
 `build/` is a working folder, best made a link to a scratch disk. Each stage
 of the flow saves its database and reruns only when the content of its inputs
