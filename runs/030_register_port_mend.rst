@@ -207,6 +207,11 @@ The burst top's slack check reads +11.5 ps setup and +3.9 ps hold
 (release 1.1's release run: +12.0 and +1.6 ps), and the metal top's
 the base top's +10.1 and +5.4 ps.
 
+After the base top's run, the same command ran ``--only
+lock,design,bench`` (CI's checks of these two levels) on both, and each
+passed 3 of 3: the bench check 16 of 16 items, with 4 records a cycle
+at both and 15 VECTOR_FULL cases at the metal level.
+
 The worst setup end of the base top is a record input
 (``rec_data[474]`` to ``gen_port[7].u_record_port.in_data_q[26]``, +10.1
 ps), and its worst hold end a scan hop between two record input flops
