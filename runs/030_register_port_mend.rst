@@ -41,16 +41,16 @@ flow are unchanged.
 hand as the text below the table says; the times are those of
 ``build/signoff_times.txt``:
 
-======================================  ==========  ==========  =========
-Step                                    Start       End         Time
-======================================  ==========  ==========  =========
-Both slices' flows                      02:48:22    02:55:31    7 min
-fse_slice sign-off (``--record``)       02:55:31    03:24:27    29 min
-fse_slice_burst sign-off (``--record``) 02:55:31    03:26:20    31 min
-Three tops' flows                       02:55:31    03:31:53    36 min
-fse_top sign-off (``--record``)         03:32:51    07:53:03    4 h 20 min
-Own checks of all three builds          06:10:17    06:34:28    24 min
-======================================  ==========  ==========  =========
+=========================================  ==========  ==========  ==========
+Step                                       Start       End         Time
+=========================================  ==========  ==========  ==========
+Both slices' flows                         02:48:22    02:55:31    7 min
+fse_slice sign-off (``--record``)          02:55:31    03:24:27    29 min
+fse_slice_burst sign-off (``--record``)    02:55:31    03:26:20    31 min
+Three tops' flows                          02:55:31    03:31:53    36 min
+fse_top sign-off (``--record``)            03:32:51    07:53:03    4 h 20 min
+Own checks of all three builds             06:10:17    06:34:28    24 min
+=========================================  ==========  ==========  ==========
 
 The slices' sign-off runs went side by side with the three tops' flows,
 then the base top's run alone. The base top's run took 4 h 20 min on this
