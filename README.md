@@ -160,8 +160,8 @@ their final DEFs byte for byte (runs record 029).
 The picture of the change on release 1.1's base, drawn by `make
 metal-picture PICTURE_WIDTH=900` from the working build of runs record
 029, is `doc/img/fse_top_metal.png` at commit 3f39b5b: the 31 nets that
-the edit routed again and the 15 used spares. The picture in this
-README's first section shows the same change on the mended base.
+the edit routed again and the 15 used spares. The picture in the
+section "Register port mend" shows the same change on the mended base.
 
 **Release 1.2 is not released.** The working build of the metal
 level, made from commit 34c1324, gave SIGNOFF PASS at `fse_top_metal`
