@@ -59,19 +59,19 @@ fse_top_burst,bench_random_records_per_cycle,3.5522
 fse_top_burst,bench_records_per_cycle,4
 fse_top_burst,bench_workload_from_ns,799.3
 fse_top_burst,bench_workload_to_ns,3021.5
-fse_top_burst,cell_area_um2,9403.58
+fse_top_burst,cell_area_um2,9381.73
 fse_top_burst,core_area_um2,90600
 fse_top_burst,die_area_um2,211635
 fse_top_burst,excepted_endpoints,308
 fse_top_burst,exceptions,10
-fse_top_burst,hold_slack_ns,0.001597
+fse_top_burst,hold_slack_ns,0.003885
 fse_top_burst,max_delays_ns,0.74074
 fse_top_burst,period_ns,0.74074
-fse_top_burst,power_mw,536.81
-fse_top_burst,setup_slack_ns,0.011989
-fse_top_burst,synth_cells,38627
-fse_top_burst,timed_endpoints,63998
-fse_top_burst,wire_length_um,744160
+fse_top_burst,power_mw,537.086
+fse_top_burst,setup_slack_ns,0.01148
+fse_top_burst,synth_cells,38317
+fse_top_burst,timed_endpoints,64002
+fse_top_burst,wire_length_um,736336
 fse_top_metal,bench_cycles,13736
 fse_top_metal,bench_export_vectors_per_cycle,0.3333
 fse_top_metal,bench_random_max_backlog,5
