@@ -275,8 +275,15 @@ made outside it with a 25-minute limit and the same models: the planned
 design and the margins
 ended with no error found, and each faulty rule failed with its own
 message, but ``handshake_register`` took 335 s, ``bank_v4`` 378 s and
-``handshake_v4`` 504 s. The five-minute limit stands, and on that
-machine the targets fail.
+``handshake_v4`` 504 s. The five-minute limit stands. On the same machine
+with nothing else running, ``make model model-margins model-faults
+THREADS=12`` (runs record 031, section 5) passed ``make model`` and
+``make model-margins`` (``bank_pipeline`` 172 s, ``handshake_register``
+232 s, ``handshake_cfg_rst2`` 175 s, ``handshake_rst1`` 68 s), and
+``make model-faults`` failed again at ``bank_v4``, over the limit: its
+verifier reports the liveness fault only when the proof of the remaining
+liveness constraints comes to a stop, and that proof ran no faster with
+12 threads than with 4.
 
 ``make model-margins`` runs the register port with shorter resets. It passes
 with cfg_rst_n held for 2 cfg_clk edges (1,323,040 states, 156 s) and with

@@ -94,10 +94,50 @@ saturation`` kills (the sign-off command's bench uses an SRAM model of
 its own), and ``!sweep_first`` stuck at 1 in a bank's end-of-flow
 condition, which no test tells from the design.
 
-4. Open
+4. Own checks
+=============
+
+The own checks of this build ran in runs record 030 (section 7) and are
+not repeated here.
+
+5. Model checks
+===============
+
+After the sign-off run, with nothing else running on the machine, ``make
+-k model model-margins model-faults THREADS=12`` ran on commit d6cf926
+(the model and its make include are those of ead4bb6) in a build folder
+of its own, from 14:02:48 to 14:20:14:
+
+==================  ==========  ========  ==========================
+Run                 States      Time      Result
+==================  ==========  ========  ==========================
+bank_pipeline       5,787,564   172 s     no error
+handshake_register  1,569,224   232 s     no error
+handshake_credit    14,580      2 s       no error
+handshake_cfg_rst2  1,323,040   175 s     no error
+handshake_rst1      634,112     68 s      no error
+bank_v1             109,777     2 s       fault seen
+bank_v2             1,884       0 s       fault seen
+bank_v3             13,002      1 s       fault seen
+bank_v4             n/a         300 s     time-out: target fails
+==================  ==========  ========  ==========================
+
+``make model`` and ``make model-margins`` passed, where at THREADS=4
+beside the base top's sign-off run (runs record 030, section 7) they had
+failed by time-outs. ``make model-faults`` failed at ``bank_v4`` and ran
+none of its later runs. The verifier explored the faulty model's states
+in 11 s, then proved its 3.3 million liveness constraints at first some
+thousands a second, slowing to 12 to 20 a second, and 2.7 million were
+left when the limit stopped it: it reports a liveness fault only when
+that proof comes to a stop. Runs record 030 gives every faulty rule's
+run with a longer limit.
+
+6. Open
 =======
 
 - The metal top on the mended base has no sign-off run. A top's run takes
   4 h 20 min to 4 h 27 min on this machine, and two do not go side by
   side in its memory, so it is the next run.
 - No release run has been made of the mended tops.
+- ``make model-faults`` fails on this machine by a time-out at
+  ``bank_v4`` (section 5).
