@@ -91,6 +91,7 @@ Run   Level      Stage reached   WNS ps  TNS ps  Hold ps  Overflow  DRC  Area um
 030   burst      final           +8.0    0       +0.6     0         0    9,376 top    ead4bb6
 030   metal      final           +7.8    0       +5.7     0         0    9,331 top    ead4bb6
 031   burst      sign-off        +11.5   0       +5.4     0         0    9,382 top    ead4bb6
+032   metal      sign-off        +10.1   0       +5.4     0         0    9,337 top    ead4bb6
 ====  =========  ==============  ======  ======  =======  ========  ===  ===========  ================
 
 Run 007 measured the static IR drop of the top with its bump feed and set
@@ -103,15 +104,16 @@ Run 023 split the workload power of all four levels into groups on release
 Run 030's burst top row gives the final stage's worst hold, +0.6 ps at
 SS; at FF it reads +5.6 ps in the flat timing check. Run 031 is the
 sign-off run of the same burst top, whose worst hold is +3.9 ps at SS
-and +5.4 ps at FF. The metal top of run 030 has no sign-off run.
+and +5.4 ps at FF. Run 032 is the sign-off run of the metal top of run
+030.
 
 ``runs/signoff/`` holds a short excerpt of the last sign-off run of each
 level (verdict, checks and main figures), written by ``runs/excerpt.py``
 from the run's report: the record run of the mended tops for fse_slice,
-fse_slice_burst and fse_top (runs record 030), the burst top's record
-run on the same build for fse_top_burst (runs record 031), and the metal
-level's working build on release 1.1's base for fse_top_metal (runs
-record 029). Release 1.1's excerpts of the other four levels are in that
-folder at commit 3f39b5b. Release 1.0's
+fse_slice_burst and fse_top (runs record 030), and the record runs on
+the same build for fse_top_burst (runs record 031) and fse_top_metal
+(runs record 032). Release 1.1's excerpts of the other four levels are
+in that folder at commit 3f39b5b, and the metal level's working build on
+release 1.1's base (runs record 029) at commit e8a192d. Release 1.0's
 excerpts (runs records 020 and 021) are in that folder's history at commit
 624267c.

@@ -80,16 +80,16 @@ fse_top_metal,bench_records_per_cycle,4
 fse_top_metal,bench_vector_full_cases,15
 fse_top_metal,bench_workload_from_ns,767.4
 fse_top_metal,bench_workload_to_ns,2989.6
-fse_top_metal,cell_area_um2,9356.69
+fse_top_metal,cell_area_um2,9336.77
 fse_top_metal,core_area_um2,90600
 fse_top_metal,die_area_um2,211635
 fse_top_metal,excepted_endpoints,308
 fse_top_metal,exceptions,10
-fse_top_metal,hold_slack_ns,0.000911
+fse_top_metal,hold_slack_ns,0.005426
 fse_top_metal,max_delays_ns,0.74074
 fse_top_metal,period_ns,0.74074
-fse_top_metal,power_mw,533.964
-fse_top_metal,setup_slack_ns,0.012115
-fse_top_metal,synth_cells,38303
-fse_top_metal,timed_endpoints,63876
-fse_top_metal,wire_length_um,725502
+fse_top_metal,power_mw,534.255
+fse_top_metal,setup_slack_ns,0.010111
+fse_top_metal,synth_cells,38372
+fse_top_metal,timed_endpoints,63880
+fse_top_metal,wire_length_um,722319
