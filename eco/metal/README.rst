@@ -138,7 +138,7 @@ The runs below were made on a copy applied by apply.sh to the sources of
 release 1.1 (commit 3f39b5b), before the register port's front end was
 changed, in a build folder outside the checkout, with the simulator at
 seed 1 and four threads. The table gives each run's last lines. The
-sign-off run of the level on this tree's base is in runs record 030.
+sign-off run of the level on this tree's base is in runs record 032.
 
 =====================================  ======================================================================
 Run                                    Result
@@ -275,9 +275,9 @@ tie nets of the three islands used. The new nets run on M1 to M3. The
 existing nets keep their wires, and the router joins the new pins where
 those wires run and trims what reached a lost pin, so the masks M1 to M6
 and V1 to V5 differ from the base top (``make metal-gds-compare``). Runs
-record 030 gives the spares, the routing and the sign-off run on this
-tree's base, and runs record 029 those of release 1.1's base with the
-timing through every used spare.
+record 030 gives the spares and the routing on this tree's base and runs
+record 032 its sign-off run, and runs record 029 those of release 1.1's
+base with the timing through every used spare.
 
 6. Open
 =======

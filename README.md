@@ -47,9 +47,8 @@ byte; the base, burst and metal tops are new layouts of the changed RTL,
 made by the same flow, with the metal edit list naming the mended base's
 nets.
 
-**The mended base top, the mended burst top and both slices are signed
-off in record runs; the mended metal top is built and passes its own
-checks, but has no sign-off run yet, and no release run has been made.**
+**The mended base, burst and metal tops and both slices are signed off
+in record runs on one build; no release run has been made of them.**
 On a clean checkout of commit ead4bb6 with `build/` empty, `make signoff
 THREADS=8` ran on 2026-12-27 with `--record`: fse_slice (28 checks
 passed), fse_slice_burst (29) and fse_top (29) gave SIGNOFF PASS. The
@@ -60,32 +59,31 @@ of all three builds ran beside the base top's run instead, and passed.
 Runs record 030 gives each run's lines and times. The burst top's run
 was then made alone on the same build, `make signoff-fse_top_burst
 THREADS=8` with `--record`, and gave SIGNOFF PASS with 30 checks passed
-in 4 h 27 min (runs record 031). The sign-off command's slack and
-electrical checks, run alone on the metal top with `--only` (SIGNOFF
-PARTIAL, which is no sign-off), passed, and so did its frozen check
-(runs record 030, section 6). `runs/signoff/` holds the record runs'
-excerpts of fse_slice, fse_slice_burst, fse_top and fse_top_burst; its
-excerpt of fse_top_metal is still that of the metal level's working
-build on release 1.1 (runs record 029).
+in 4 h 27 min (runs record 031), and the metal top's run, `make
+signoff-fse_top_metal THREADS=8` with `--record`, gave SIGNOFF PASS with
+30 checks passed in 2 h 46 min (runs record 032). `runs/signoff/` holds
+the record runs' excerpts of all five levels.
 
 The next table gives the targets against the record runs' figures,
 beside release 1.1's base top. Figures marked as an own check come from
-the record run's own checks, those marked as the final stage from the
-flow's final report, and those marked as the slack check alone from the
-sign-off command's slack check run with `--only`, which is no sign-off.
+the record run's own checks and those marked as the final stage from the
+flow's final report; the others are the sign-off command's, from the
+record runs of runs records 030 to 032.
 
 | Target | Specification | fse_top, release 1.1 | fse_top | fse_top_burst | fse_top_metal |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | release PASS, 30 checks | PASS, 29 checks (`--record`) | PASS, 30 checks (`--record`) | no run |
-| Core clock, setup at SS | 740.74 ps, slack >= 0 | +11.4 ps | +10.1 ps | +11.5 ps | +10.1 ps (slack check alone) |
-| Hold | slack >= 0 | +0.9 ps | +5.4 ps | +3.9 ps | +5.4 ps (slack check alone) |
-| Records a cycle, workload run | >= 4.0 | 4.0 (bench) | 4.0 (bench) | 4.0 (bench) | no run |
-| Static IR drop a rail | 2.2% top | 1.041% | 1.040% | 1.046% | no run |
-| Power, full-load traffic | | 534.0 mW | 534.3 mW | 537.1 mW | no run |
+| Sign-off verdict | SIGNOFF PASS | release PASS, 30 checks | PASS, 29 checks (`--record`) | PASS, 30 checks (`--record`) | PASS, 30 checks (`--record`) |
+| Core clock, setup at SS | 740.74 ps, slack >= 0 | +11.4 ps | +10.1 ps | +11.5 ps | +10.1 ps |
+| Hold | slack >= 0 | +0.9 ps | +5.4 ps | +3.9 ps | +5.4 ps |
+| Records a cycle, workload run | >= 4.0 | 4.0 (bench) | 4.0 (bench) | 4.0 (bench) | 4.0 (bench) |
+| Static IR drop a rail | 2.2% top | 1.041% | 1.040% | 1.046% | 1.040% |
+| Power, full-load traffic | | 534.0 mW | 534.3 mW | 537.1 mW | 534.3 mW |
 | SLVT share of cells | <= 35% | 13.7% (own check) | 11.7% (own check) | 11.5% (own check) | 11.7% (own check) |
-| Router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 router (final stage) |
-| Line and branch coverage | 90% | 100% and 99.3% | 100% and 99.3% | 100% and 99.3% | no run |
-| Mutants caught | 85% and 70% | 93.3% and 95.0% | 96.7% and 95.0% | 96.7% and 95.0% | no run |
+| Router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| Line and branch coverage | 90% | 100% and 99.3% | 100% and 99.3% | 100% and 99.3% | 100% and 99.3% |
+| Mutants caught | 85% and 70% | 93.3% and 95.0% | 96.7% and 95.0% | 96.7% and 95.0% | 96.7% and 95.0% |
+| VECTOR_FULL cases of the registers run (goal) | >= 12 | n/a | n/a | n/a | 15 |
+| Cells changed, nets rerouted by the metal edit (goal) | 0, and at most 31 | n/a | n/a | n/a | 0 and 30 |
 | Equivalence of the final netlist | proven | pass (own check) | pass (own check) | pass (own check) | pass, against the patched RTL's synthesis (own check) |
 | Flat timing across the levels | slack >= 0 | +10.4 ps setup, +3.4 ps hold (own check) | +7.8 ps setup, +5.7 ps hold (own check) | +8.0 ps setup, +0.6 ps hold (own check) | +7.8 ps setup, +5.7 ps hold (own check) |
 | Spare cells | an island within 40 um of every cell (section 9.3) | 106 islands, 1,378 cells, 33.1 um | 112 islands, 1,456 cells, 32.8 um | as the base | 1,441 free and 15 used |
@@ -110,12 +108,11 @@ reset only while `cfg_ack` is low.
 
 Open items of this tree:
 
-- The mended metal top has no sign-off run, and no release run has been
-  made of the mended tops. On the machine of runs records 030 and 031 a
-  top's run takes 4 h 20 min to 4 h 27 min, and two top runs do not fit
-  side by side in its memory. The sign-off command's slack and
-  electrical checks pass on the metal top when run alone, with the base
-  top's figures.
+- No release run has been made of the mended tops. On the machine of
+  runs records 030 to 032 the three tops' runs took 4 h 20 min, 4 h 27
+  min and 2 h 46 min, and two top runs do not fit side by side in its
+  memory, so a release run, with the tops' runs one after the other,
+  takes about 12 hours there.
 - The burst top's worst hold end, a scan hop into the burst revision's
   register `u_cfg_regs.burst_gap_q[0]`, reads +0.6 ps at SS in the flow's
   final stage and in flat timing (release 1.1's burst top: +5.1 ps); the
